@@ -1,0 +1,9 @@
+// Clock gate wrapper
+
+module cqm_clock_gate (
+    input  logic clk,
+    input  logic enable,
+    input  logic test_enable,
+    output logic gated_clk
+);
+endmodule

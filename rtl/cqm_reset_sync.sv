@@ -1,0 +1,9 @@
+// Reset release synchronizer
+
+module cqm_reset_sync (
+    input  logic clk,
+    input  logic rst_n_in,
+    input  logic test_mode,
+    output logic rst_n_out
+);
+endmodule
