@@ -318,9 +318,9 @@ Queueing
 Cell in
 ~~~~~~~
 
-The block takes beats on ``ci_`` and counts them from 0 to 6. When no cell is
-free, or the hub holds ``bw_ready`` low and both staging slots are full,
-``ci_ready`` is held low. While the hub keeps ``bw_ready`` high the block
+The block takes beats on ``ci_`` and counts them from 0 to 6. When the hub
+holds ``bw_ready`` low and both staging slots are full, ``ci_ready`` is held
+low. While the hub keeps ``bw_ready`` high the block
 takes a cell every seven cycles without a gap.
 
 At beat 0 the block checks the beat's parity and ``ci_first``:
@@ -599,8 +599,10 @@ ignores writes, with an OKAY response. Reserved bits read as 0.
      - 0
      - 32-bit saturating count
 
-Profiles are numbered 0 to 15. Profile registers of higher numbers read as 0.
-A ``CMD`` profile of 16 or more is taken modulo 16. ``irq`` is high while any
+Profiles are numbered from 0 to one less than ``INFO[7:0]`` (16 profiles as
+built). Profile registers of higher numbers read as 0. A set-profile command
+with a profile number of ``INFO[7:0]`` or more is refused like one on a queue
+that is not empty. ``irq`` is high while any
 bit of ``IRQ_STATUS`` is set with its enable, about three ``hclk`` cycles after
 the event or the register write.
 
