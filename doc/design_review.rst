@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan was reviewed before any design work, by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it, recomputed its budgets, and reported only faults that they
+could show with a failing case. All twelve findings below are fixed in the plan
+as it now stands (*Cell queue manager plan*). Each row names the test or run
+that covers it, with the testbench's runs in code font.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A dequeue on a circuit holding A, B, C is read two cycles before an
+       enqueue on it. At the enqueue's R the new head B is not final, so the
+       enqueue writes head A back, and A is sent and freed twice.
+     - Serious
+     - At D, the link fields of the operation in W are forwarded. The head set
+       by an enqueue into an empty queue is a decision field. The link forward
+       at L includes a write that lands on the read edge.
+     - Pipeline model. ``races``, with a dequeue followed one to four cycles
+       later by an enqueue, a context read and a flush on the same circuit.
+   * - 2
+     - A single-cell frame is dequeued and freed, and a new frame in the empty
+       queue reaches the limit. The purge takes its first cell from the link
+       word of the old last-frame tail, which by then is a free-list pointer.
+     - Serious
+     - When the depth equals the open-frame count, the first cell is the head
+       and no link read is made.
+     - Operation model. ``discard``, draining a queue to its open frame and
+       then discarding mid-frame, once just after reset.
+   * - 3
+     - With a limit of 3, an OAM cell queued inside an open frame is freed by
+       the purge, which subtracts one cell too few and leaves a head on the
+       free list. An OAM cell between frames is freed too.
+     - Serious
+     - Every cell queued that leaves no frame open moves the last-frame tail
+       to itself. An OAM or RM cell queued inside an open frame makes it not
+       purgeable.
+     - ``discard``, with an OAM cell between frames and one inside an open
+       frame, each followed by a partial discard.
+   * - 4
+     - An end-of-frame cell at the limit is freed and a separate purge is
+       requested. A dequeue granted first enters the frame, the purge falls
+       back, and the end-of-frame cell it must keep is gone. The purge also
+       ends after its slot.
+     - Serious
+     - The purge is part of the discarding enqueue's own pass, decided at its
+       D with every older operation merged, and written back at the fourth
+       edge after its read.
+     - Pipeline model. ``races``, with an end-of-frame cell at the limit
+       against a dequeue one to three cycles later. An assertion in every
+       bench run that each purge is written back within seven cycles of its
+       enqueue's issue.
+   * - 5
+     - At 46% and 3:2 the core is about 2,751 um wide, and a row with a
+       350 um spine needed 2,747 um, more than the core at 8 profiles. Pins of
+       the mirrored row and of the outer macros faced the core edges, which
+       met1 to met4 can't reach.
+     - Serious
+     - A 60 um channel between every macro and its neighbours and the north,
+       west and east core edges. The spine takes what the outline leaves and
+       is derived by the floorplan script, which fails if the row does not
+       fit.
+     - Floorplan script check, which must be seen to fail once on a
+       too-small outline. Placed timing.
+   * - 6
+     - An AHB reset clears the held address and data while the core, which has
+       seen the request, may still read them. A freshly reset AHB side starts
+       a new request before the old acknowledge has cleared. A core reset holds
+       ``hreadyout`` low for its whole length.
+     - Serious
+     - The core copies the command when the synchronized request rises. The
+       AHB side's command registers are not reset by ``hresetn``, and a
+       request starts only while the synchronized acknowledge is low. A
+       synchronized core-ready level lets the slave answer ERROR by itself.
+     - ``resets``, asserting each reset alone at every phase of a crossing
+       access and checking that no register takes a partial value and that
+       every access ends.
+   * - 7
+     - ``hresetn`` rises, a master's address phase is sampled at the next edge,
+       and a slave still held by a release synchronizer ignores it and ends it
+       with OKAY.
+     - Serious
+     - ``hresetn`` is released synchronously by the system, as AHB requires,
+       and is used directly in the ``hclk`` domain.
+     - ``resets``, with an access in the first ``hclk`` cycle after ``hresetn``
+       rises and one in the first core cycle after initialization ends.
+   * - 8
+     - A dequeue moves the head from an end-of-frame cell to the first cell of
+       the next frame, whose end-of-frame bit arrives only at L. An enqueue one
+       cycle behind takes the old bit and marks the new head as ending a frame.
+     - Moderate
+     - The head cell's end-of-frame bit moves with the head, as a link field
+       when a dequeue moves it.
+     - Pipeline model. ``races``, with a dequeue across a frame boundary
+       followed one and two cycles later by an enqueue.
+   * - 9
+     - With a limit of 0 and an early-discard threshold of 50, every first
+       cell is queued, and the open-frame count passes the limit.
+     - Moderate
+     - A first cell is also discarded at the limit or when it is short of
+       buffer.
+     - ``discard``, with the limit below both thresholds.
+   * - 10
+     - With the clocks declared asynchronous in ``shift``, the scan path from
+       the last ``hclk`` flop through the lockup latch into the first ``clk``
+       flop is never timed.
+     - Moderate
+     - In ``shift`` both clocks come from one tester edge and are timed
+       together. They are asynchronous only in ``func``.
+     - Shift-mode sign-off timing. Scan shift simulation through the chain
+       that holds the lockup latch.
+   * - 11
+     - The SRAM view's 0.04 ns transition limit on its 152 address pins is
+       missed even by ``inv_8`` at the slow corner. Its typical-only timing,
+       derated by 10%, hides a read that may land about 1.1 ns after the
+       falling edge.
+     - Moderate
+     - A driver next to each address pin, the mask pins tied high, the limit
+       replaced in the sign-off configuration with its reason, and the
+       half-cycle budget planned with 1.1 ns of clock to data and marked as an
+       estimate.
+     - Placed timing at the slow corner with that budget. Sign-off electrical
+       check.
+   * - 12
+     - Three circuits of one profile at a limit of 1,023 hold all 2,048 cells,
+       which an 11-bit occupancy count can't.
+     - Moderate
+     - The occupancy count is 12 bits.
+     - ``registers``, filling the whole buffer under one profile with the
+       scheduler stalled.

@@ -1,0 +1,633 @@
+Cell queue manager plan
+=======================
+
+The cell queue manager (``cqm``) keeps one linked-list queue for each of 1,024
+virtual circuits. The cells stay in the hub's cell memory, a buffer of 2,048
+cells of 56 bytes, and the block holds only the queue pointers and the frame
+and discard state. For every arriving cell it decides whether the cell is queued
+or discarded, writes it into the buffer, links it into its circuit's queue, and
+hands it out again when the uplink scheduler asks for that circuit.
+
+The block is built flat, as one level, in sky130 high-density cells with eight
+SRAM macros. It runs on ``clk`` at 82 MHz (12.195 ns). A cell is seven beats of
+72 bits, so every bus carries one cell in seven cycles, and the block sustains
+one enqueue and one dequeue in every seven-cycle slot. The register block runs
+on ``hclk`` at 50 MHz, which is asynchronous to ``clk``. The ports, the
+registers and the order of events at them are specified in *Cell queue manager
+interface*, and this plan does not repeat them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Unit
+     - Module
+     - Function
+   * - Ingress staging and buffer writer
+     - ``cqm_ingress``
+     - Takes cells on ``ci_``, checks parity and framing, takes a free cell at
+       beat 0, writes the seven beats to ``bw_`` through a two-cell staging
+       buffer, then requests the enqueue operation
+   * - Enqueue engine
+     - ``cqm_enqueue``
+     - The context pipeline with its arbiter, the queue and frame tables, the
+       discard decision and the counter events
+   * - Free-list and purge unit
+     - ``cqm_freelist``
+     - Owns the link memory and the free list, offers free cells, takes back
+       returned cells and splices purged frames and flushed queues
+   * - Dequeue engine, buffer reader and egress staging
+     - ``cqm_dequeue``
+     - Takes scheduler commands, requests dequeue operations, reads each sent
+       cell on ``br_`` into a two-cell egress buffer, sends it on ``co_`` and
+       returns the cell after its seventh beat has arrived
+   * - AHB-Lite register block
+     - ``cqm_regs``
+     - AHB slave on ``hclk``, the clock crossing, the threshold profiles, the
+       profile counters, context commands and the interrupt
+
+Every unit runs on ``clk`` with the synchronized core reset, except the
+``hclk`` side of ``cqm_regs``. Every output of the block is driven from a
+register. The SRAMs, clock gates and synchronizers sit behind wrappers, so RTL
+simulation and synthesis see the same boundary.
+
+==================== ========================================================
+Wrapper              Contents
+==================== ========================================================
+``cqm_sram_512x32``  ``sky130_sram_2kbyte_1rw1r_32x512_8`` as ``u_macro``,
+                     port 0 write-only, port 1 read-only
+``cqm_sram_1024x8``  ``sky130_sram_1kbyte_1rw1r_8x1024_8`` as ``u_macro``,
+                     ported the same way
+``cqm_clock_gate``   ``sky130_fd_sc_hd__sdlclkp_4``, test input on
+                     ``test_mode``
+``cqm_sync``         Two-flop synchronizer, reset to 0
+``cqm_reset_sync``   Asynchronous assertion, two-flop synchronized release,
+                     bypassed while ``test_mode`` is 1
+==================== ========================================================
+
+Context pipeline
+----------------
+
+Every operation that reads or changes a queue passes through one pipeline in
+``cqm_enqueue``. There are three kinds. An enqueue comes from ingress for every
+cell that reaches its circuit. A dequeue comes from the dequeue engine for every
+scheduler command. A context command (read, set profile, flush or none) comes
+from the register block. A purge needs no operation of its own, because it is
+decided and written back within the pass of the enqueue that discards mid-frame.
+
+The arbiter in stage I grants at most one operation a cycle, in the fixed
+priority dequeue, enqueue, context command, and grants nothing until the tables
+have been cleared after reset. A requester holds its request and fields until
+the grant, which is combinational in the same cycle. Ingress and the dequeue
+engine each request at most once in seven cycles and the register block has one
+command outstanding at a time, so at most one operation of each kind is in
+flight. An enqueue therefore waits at most one cycle and a command at most two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 82
+
+   * - Stage
+     - Cycle
+     - Work
+   * - I
+     - n-1
+     - Arbitration. The circuit address is registered into the read ports of
+       both tables at edge n.
+   * - R
+     - n
+     - The table words land after the falling edge and are merged field by
+       field with the newest results of older operations on the same circuit.
+   * - D
+     - n+1
+     - Threshold look-up by profile and the decision: queue, discard, purge or
+       fall-back, empty queue. The link-memory read address is presented for a
+       dequeue, and for a purge whose open frame follows a complete frame.
+   * - L
+     - n+2
+     - The link word lands after the falling edge and is merged with any link
+       write in flight to the same cell. New pointers, counts and state are
+       computed.
+   * - W
+     - n+3
+     - Both table words are written through port 0 and stored at edge n+4.
+       The operation's one link write or splice and its counter event are
+       presented.
+
+An operation is issued at the edge that ends its stage I and writes its result
+at the fourth edge after that. An operation read at edge n must therefore see
+the results of the four operations issued at edges n-4 to n-1. The one issued at
+n-4 stores its words at edge n itself, and a read of a word that is written in
+the same cycle returns wrong data, so that result must be forwarded like the
+others. The three issued at n-3 to n-1 are still in the pipeline. An operation
+issued at n-5 or earlier is already in the tables.
+
+Not every field is final at the same stage, so the fields fall into two groups.
+
+================ ========================================================= ========
+Group            Fields                                                    Final at
+================ ========================================================= ========
+Decision fields  Depth, open-frame count, tail, last-frame tail, profile,  end of D
+                 frame state (inside a frame, discard mode, not
+                 purgeable). The head and the head cell's end-of-frame
+                 bit when an enqueue fills an empty queue.
+Link fields      The head and the head cell's end-of-frame bit when a      end of L
+                 dequeue moves them. The first cell of a purged frame.
+================ ========================================================= ========
+
+Every forward is taken from a register, and these three groups are the only
+bypasses:
+
+1. At R, the decision fields of the three older operations past D and the link
+   fields of the two older operations past L, including the operation whose
+   write lands on the read edge.
+2. At D, the decision fields of the operation one stage ahead (in L) and the
+   link fields of the operation two stages ahead (in W).
+3. At L, the link fields of the operation one stage ahead (in W), and the link
+   word of any link write in flight to the same cell, including one that lands
+   on the read edge.
+
+The pipeline has no stalls. Some rules follow from the stage timing.
+
+- An enqueue into an empty queue sets the head and writes no link word. The
+  stale tail of an empty queue may by then be free or owned elsewhere.
+- A dequeue needs the head at D. No other dequeue can be within seven cycles of
+  it, and an enqueue that sets the head does so in a decision field, so the
+  head is always available at D. The dequeue result leaves at the end of D.
+- A purge that empties the queue, and a flush, take the head at L, because the
+  head may be a link field there. Their splice is written in W.
+- Only one operation is in W, so there is at most one link write or splice a
+  cycle.
+
+The context loop is the critical path. At R the merge has only the half cycle
+after the table data lands. The circuit comparisons do not depend on that data,
+so they can be made in stage I, leaving only the field multiplexers after the
+SRAM output. At D the forward from the operation one stage ahead feeds the
+threshold comparison directly and must fit, with the decision, in one cycle.
+
+The protocol of queues, free list, purge and dequeue, and this pipeline cycle
+by cycle with exactly the bypasses above, are checked by two Murphi models at
+two circuits and four buffer cells before the pipeline's RTL is written. The
+models, what they check, what they leave out and what their writer had to
+decide are described in *Model checking*.
+
+Memories
+--------
+
+============ ========== =================================================== =================
+Memory       Words      Macros and banks                                    Address
+============ ========== =================================================== =================
+Queue table  1,024 x 32 ``u_enqueue.u_queue_lo`` and ``u_queue_hi``, banked  ``circuit[8:0]``
+                        on circuit bit 9
+Frame table  1,024 x 32 ``u_enqueue.u_frame_lo`` and ``u_frame_hi``, banked  ``circuit[8:0]``
+                        on circuit bit 9
+Link memory  2,048 x 16 ``u_freelist.u_link_b0_lo``, ``_b0_hi``, ``_b1_lo``   ``cell[9:0]``
+                        and ``_b1_hi``, banked on cell bit 10, with byte 0
+                        in ``lo`` and byte 1 in ``hi``
+============ ========== =================================================== =================
+
+The queue-table word holds the head (11 bits), the tail (11), the profile (5),
+and the frame state (5): inside a frame, the discard mode (2), not purgeable,
+and the head cell's end-of-frame bit. The frame-table word holds the last-frame
+tail (11), the depth (11) and the cells of the open frame (10). Both are stored
+with exactly the bit positions of the ``CTX_QUEUE`` and ``CTX_FRAME`` registers
+(*Cell queue manager interface*, section Registers), so a context read returns
+them unchanged. The two tables are read and written at the same circuit address
+by every operation.
+
+A link word points to the next cell of a queue or of the free list, and carries
+that next cell's end-of-frame and CLP bits, so linking a cell takes exactly one
+write. The head cell's own end-of-frame bit is kept in the queue table.
+
+.. table:: Link word
+
+   ============ ====== =============================================
+   Byte         Bits   Field
+   ============ ====== =============================================
+   0 (``lo``)   7      Parity, so the byte holds an odd number of ones
+   0 (``lo``)   6:0    ``next[6:0]``
+   1 (``hi``)   7      Parity, so the byte holds an odd number of ones
+   1 (``hi``)   6      Spare, written as 0
+   1 (``hi``)   5      CLP of the next cell
+   1 (``hi``)   4      End-of-frame bit of the next cell
+   1 (``hi``)   3:0    ``next[10:7]``
+   ============ ====== =============================================
+
+Every macro writes on port 0 and reads on port 1. Port 0 has its write mask
+held at all ones and its read output unused. A macro captures its inputs at the
+rising edge, and read data is valid after the following falling edge and stays
+until the next falling edge with a read. A read of a word that is written in the
+same cycle returns wrong data, and the simulation models of the macros do so on
+purpose, so the design never relies on it and forwards instead. A parity error
+on any link read, by the pipeline or by the free list, is reported in
+``IRQ_STATUS`` bit 2. The word is used as read.
+
+After a core reset ``cqm_enqueue`` writes zero into all 512 words of the four
+table macros, one word of each per cycle, and then sets ``init_done``, which
+stays set until the next core reset. The link memory needs no clearing because
+free cells come from a counter first.
+
+Buffer ownership and the free list
+----------------------------------
+
+Every buffer cell has exactly one owner at a time: the free list, ingress, one
+circuit's queue, or egress. A cell must never be offered to ingress while another
+owner holds it.
+
+============= ======== ======== ===============================================
+Step          From     To       How
+============= ======== ======== ===============================================
+Allocation    free     ingress  Ingress takes the offered cell at beat 0
+                                (``alloc_take``).
+Queueing      ingress  queued   The enqueue's link write in W, or the head set
+                                in an empty queue.
+Discard       ingress  free     A push from the enqueue engine, for a discarded
+                                cell that had a buffer cell.
+Dequeue       queued   egress   The dequeue's decision at D.
+Return        egress   free     A push from the dequeue engine after the cell's
+                                seventh beat has been received on ``br_``.
+Purge, flush  queued   free     One splice in W.
+============= ======== ======== ===============================================
+
+Free cells come first from a counter of never-used cells, which counts from 0
+to 2,047, and then from the free list, which is threaded through the link memory
+and kept as head, tail and length registers. A pop reads ``link[head]`` on the
+read port in a cycle in which the pipeline presents no link read. Pipeline
+reads take at most two cycles in seven (one dequeue, one purge), so a pop is
+never held off for long. A small prefetch FIFO holds the cells that are offered
+next. ``free_count`` is the sum of the never-used cells, the free list and the
+prefetched cells, and is 2,048 after reset. It is read as ``FREE_CELLS``.
+
+Pushes from the enqueue engine and from the dequeue engine each go into a small
+FIFO and are appended to the free list in cycles with no pipeline link write or
+splice. The pipeline's writes in W take priority and are never delayed. A splice
+writes ``link[free-list tail] = splice_first``, moves the free-list tail to
+``splice_last`` and adds ``splice_count`` to the length in one cycle. When the
+free list is empty, the splice sets the head instead of writing a link word. A
+flush splices the whole queue, from its head to its tail, and a purge the open
+frame.
+
+Ingress writes all seven beats to ``bw_`` before the enqueue is requested, so a
+cell is never linked before its data is in the buffer. Egress returns a cell
+only after its last beat has been read, so a freed cell can be offered again at
+once and the hub sees the new write only after the old read.
+
+Discard policy
+--------------
+
+The decision for each arriving cell is the table in *Cell queue manager
+interface*, section Discard policy. This section gives the state behind it.
+
+Each profile holds three 10-bit thresholds, so a limit is at most 1,023 cells,
+half the buffer. The open-frame count never exceeds the limit and is 10 bits.
+The depth is 11 bits, because the end-of-frame cell of a fall-back frame is
+queued even at the limit, so the depth can reach 1,024. A profile's occupancy
+is 12 bits, because three circuits of one profile at a limit of 1,023 can hold
+all 2,048 cells.
+
+The last-frame tail marks the end of what a purge must keep. A queued cell
+moves the last-frame tail to itself when no frame is open after it, which is
+the case for an OAM or RM cell queued between frames and for every cell that
+ends a frame. The queue after a purge then ends exactly at the last-frame
+tail.
+
+An open frame is purgeable until a dequeue takes one of its cells or an OAM or
+RM cell is queued inside it. The first of these breaks the purge because the
+frame's first cell is no longer in the queue. The second would put a cell that
+must be kept among the cells to be freed. A dequeue takes a cell of the open
+frame exactly when the depth equals the open-frame count.
+
+A purge is part of the enqueue of a cell that arrives in accepting mode, inside
+a purgeable frame, and finds the limit reached or is short of buffer. It is decided at that enqueue's D with every older
+operation merged and is written back at the fourth edge after its read, within
+the enqueue's own seven-cycle slot. The frame's first cell is the head when the
+depth equals the open-frame count, and no link read is made. Otherwise it is
+the next pointer of the last-frame tail, read at L. The splice returns the
+cells from that first cell to the old tail, as many as the open-frame count,
+the tail goes back to the last-frame tail, the depth drops by the open-frame
+count, and the circuit enters purged mode unless the cell ends the frame. The
+discarded cell itself goes back by a push if it had a buffer cell.
+
+When the frame is not purgeable, the enqueue falls back. Nothing is removed,
+the rest of the frame is discarded, and its end-of-frame cell is queued even at
+the limit unless it is short of buffer, so the queue again ends on a frame
+boundary.
+
+Each operation gives at most one counter event, in W, tagged with the profile
+that the decision used. The register block adds it to that profile's occupancy
+and discard counters as *Cell queue manager interface*, section Counting,
+specifies.
+
+Register block and clock crossing
+---------------------------------
+
+Every register lives in the core domain. The AHB slave in the ``hclk`` domain
+passes each access across with a four-phase request and acknowledge, each
+through a ``cqm_sync``, and holds ``hreadyout`` low meanwhile.
+
+1. The slave takes the transfer and loads the address, the write data and the
+   command into its command registers. It raises the request only while the
+   synchronized acknowledge is low.
+2. The core side copies address, data and command into its own registers when
+   the synchronized request rises. A register access then takes one cycle. A
+   context command is requested from the pipeline and completes
+   at its write-back.
+3. The core side holds the read data in a register and raises the acknowledge.
+4. The slave sees the synchronized acknowledge, ends the transfer with the read
+   data and drops the request. The core side then drops the acknowledge.
+
+The slave's command registers are not reset by ``hresetn``. A request cut short
+by an AHB reset therefore still carries stable data if the core sees it rise,
+and the core carries it out whole or not at all. A core-ready level (core out of
+reset and ``init_done`` set) is synchronized to ``hclk``. While it is low the
+slave answers ERROR by itself, including an access that a core reset cut short,
+and the rest of the handshake is abandoned. The command, address and data
+registers are held stable for at least two cycles of the receiving clock before
+they are used, so the constraints bound every crossing path with a maximum delay
+of one period of the receiving clock rather than cutting it.
+
+``irq`` is the OR of the enabled ``IRQ_STATUS`` bits, computed in the core
+domain, synchronized to ``hclk`` and registered.
+
+Each profile has three 10-bit thresholds, a 12-bit occupancy count and three
+32-bit saturating counters. The number of profiles is the parameter
+``PROFILES``, 16 as planned, and 8 to 24 are allowed after trial synthesis. It
+sets the size of the register block and of the threshold multiplexer at D, but
+not the throughput, since every operation still takes one pass.
+
+.. list-table:: What each reset does alone
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Reset
+     - Core domain
+     - ``hclk`` domain
+   * - Core reset (``rst_n``)
+     - Every core flop is reset, and the tables are cleared in 512 cycles
+       after release, so every queue is emptied and the profiles, counters and
+       staged cells are dropped. No grant and no port transfer until then.
+     - Keeps running. Core-ready goes low, so every access ends with ERROR
+       until the core is ready again.
+   * - AHB reset (``hresetn``)
+     - Queueing goes on. An access already copied is carried out and its
+       answer dropped.
+     - The slave, the request and the synchronizers are reset. The command
+       registers keep their value. The slave takes a transfer in the first
+       ``hclk`` cycle after ``hresetn`` rises.
+
+``hresetn`` is released synchronously to ``hclk`` by the system, as AHB
+requires, and is used directly. ``rst_n`` is asserted asynchronously and its
+release passes through ``cqm_reset_sync``.
+
+Clocking
+--------
+
+========== ========== ========== =============================================
+Clock      ``func``   ``shift``  Sinks
+========== ========== ========== =============================================
+``clk``    12.195 ns  50 ns      Every core flop, the clock gates and the
+                                 sixteen SRAM clock pins (``clk0`` and
+                                 ``clk1`` of eight macros)
+``hclk``   20 ns      50 ns      The AHB slave and its side of the crossing,
+                                 about 100 flops
+========== ========== ========== =============================================
+
+In ``func`` the two clocks are asynchronous and the crossing paths are bounded
+as described above. In ``shift``, with ``scan_en`` and ``test_mode`` held at 1,
+both clocks come from one tester edge at 20 MHz and are timed together, so the
+scan path from the ``hclk`` flops into the ``clk`` flops is checked.
+
+Clock gates (``cqm_clock_gate``) gate the ingress and egress staging buffers and
+the threshold registers of each profile. Their enables come from registers and
+their test input is ``test_mode``, so every gate is open in test.
+
+The ``clk`` tree is rooted at the ``clk`` pin on the north edge, runs down the
+spine, and is balanced across all the flops and the sixteen SRAM clock pins.
+The SRAM clock pins are balanced with the flops because the half-cycle read
+budget assumes that a macro and the registers that capture its data see the
+same edge. The
+``hclk`` tree is small and stays in the north end of the spine.
+
+Scan
+----
+
+Full scan uses eight chains. Flops are swapped for scan flops after the
+floorplan, and the chains are stitched by location after global placement,
+each within one flop of the same length. The ``hclk`` flops head one chain,
+and a lockup latch, transparent while ``hclk`` is low, sits where that chain
+passes to the ``clk`` flops. No chain ends on the first stage of a
+synchronizer, because that stage would then drive ``scan_out`` directly in
+functional mode. ``test_mode`` bypasses the reset synchronizer, so ``rst_n``
+acts directly in test, and opens the clock gates. ``scan_en`` is distributed
+by a buffer tree.
+
+At about 5,800 flops (see Size by unit) a chain holds about 725 flops, and a
+full load takes 725 x 50 ns = 36 us at 20 MHz.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle with its long edge south, sized from the first
+synthesis so that cells and macros fill 46% of the core. With 34,000 cells of
+about 0.37 mm2 and the macros of the kit's LEF views, the core is
+2,751 x 1,834 um.
+
+===================================== ===== ================= =====================
+Macro                                 Count Size (um)         Area (mm2)
+===================================== ===== ================= =====================
+``sky130_sram_2kbyte_1rw1r_32x512_8`` 4     683.10 x 416.54   4 x 0.2845 = 1.138
+``sky130_sram_1kbyte_1rw1r_8x1024_8`` 4     455.30 x 446.46   4 x 0.2033 = 0.813
+===================================== ===== ================= =====================
+
+The core area is (0.370 + 1.951) / 0.46 = 5.046 mm2, so the width is
+sqrt(1.5 x 5.046) = 2.751 mm and the height 1.834 mm. The cells then use 12% of
+the 3.095 mm2 outside the macros. At 8 profiles the cells take about 0.32 mm2
+and the width shrinks to about 2,720 um. At 24 they take about 0.42 mm2 and the
+width grows to about 2,780 um.
+
+The macros form two rows in the northern part, in four columns.
+
+===================================== ======= ======== ==============
+Instance                              Row     Column   Orientation
+===================================== ======= ======== ==============
+``u_enqueue.u_queue_lo.u_macro``      north   1        MX (DEF FS)
+``u_enqueue.u_frame_lo.u_macro``      north   2        MX (DEF FS)
+``u_freelist.u_link_b0_lo.u_macro``   north   3        MX (DEF FS)
+``u_freelist.u_link_b0_hi.u_macro``   north   4        MX (DEF FS)
+``u_enqueue.u_queue_hi.u_macro``      middle  1        R0 (DEF N)
+``u_enqueue.u_frame_hi.u_macro``      middle  2        R0 (DEF N)
+``u_freelist.u_link_b1_lo.u_macro``   middle  3        R0 (DEF N)
+``u_freelist.u_link_b1_hi.u_macro``   middle  4        R0 (DEF N)
+===================================== ======= ======== ==============
+
+Columns are counted from the west.
+
+In R0 a macro has its read data (``dout1``) on the north face, its write data
+and mask on the south face, port 0's clock, select and address on the west face
+and port 1's address on the east face. The north row is mirrored so that its
+read ports face south, and the middle row is not, so every read port faces the
+channel between the rows. Each link bank sits in one row, so both bytes of a
+link word are read side by side.
+
+The channel between the rows is about 200 um high. It holds the context
+pipeline in the west and centre and the free-list logic in the east, next to
+every read port. Every macro has pins on all four faces, so every macro keeps a
+60 um channel to its neighbours and to the north, west and east core edges, and
+the write ports and address pins are reached through those channels. The
+address-pin drivers are placed there, next to their pins.
+
+Across a row the macros take 2 x 683.10 + 2 x 455.30 = 2,276.8 um, and the
+channels at the west edge, between columns 1 and 2, between 3 and 4, and at the
+east edge take 4 x 60 = 240 um, so a row needs 2,516.8 um plus the spine. The
+spine is the gap between columns 2 and 3 and takes what the outline leaves:
+2,751 - 2,517 = 234 um at 16 profiles and about 203 um at 8. The floorplan
+script derives it and fails if it is narrower than the 60 um channel that the
+macros beside it need. Down the height the taller link macros take
+60 + 446.5 + 200 + 446.5 + 60 = 1,213 um, which leaves about 620 um for the
+south band.
+
+The spine runs from the north edge, where the AHB, clock, reset and scan pins
+enter and the ``hclk`` side of the register block sits, down to the south band.
+The cell indices for ``bw_`` and ``br_`` come down from the channel through the
+spine.
+
+The south band holds the hub-bus staging under its pins, in the hub's order
+from west to east: buffer writer, buffer reader, ingress staging and egress
+staging. Ingress data runs west from ``ci_`` to ``bw_`` and egress data east
+from ``br_`` to ``co_``, each registered at both ends. The ``sch_`` pins sit on
+the east edge level with the channel.
+
+.. table:: Pins by edge
+
+   ====== ================================================================ =====
+   Edge   Pins                                                             Count
+   ====== ================================================================ =====
+   South  ``bw_`` (88), ``br_`` (87), ``ci_`` (75), ``co_`` (75)            325
+   East   ``sch_``                                                         38
+   North  AHB-Lite and ``irq`` (87), clocks and resets (4), scan (18)      109
+   West   none                                                             0
+   ====== ================================================================ =====
+
+The south edge has one pin every 2,751 / 325 = 8.5 um.
+
+Power uses met4 stripes over the standard-cell areas and met5 stripes across
+the whole core, which join the macros' met4 supply rings. Signals route on met1
+to met4.
+
+Sizes and margins
+-----------------
+
+Figures that depend on SRAM timing are estimates, because the SRAM macros have
+a typical-corner Liberty view only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - Budget
+     - Figure
+     - Derivation
+   * - Core period
+     - 12.195 ns
+     - 1 / 82 MHz. Less 0.37 ns uncertainty and about 0.3 ns of scan-flop
+       setup at ss, with the 5% derate, a flop-to-flop path has about
+       (12.195 - 0.37 - 0.3) / 1.05 = 11.0 ns.
+   * - SRAM read to the R and L registers (estimate)
+     - about 4.1 ns
+     - Half period 6.10 ns, less 0.37 ns uncertainty, 0.3 ns setup and 1.1 ns
+       clock to data, with the 5% derate: (6.10 - 0.37 - 0.3 - 1.1) / 1.05.
+   * - Hub port paths
+     - 6.9 ns inside
+     - 12.195 - 4.9 - 0.37. Every hub port is registered at the pin.
+   * - Scheduler port paths
+     - 5.7 ns inside
+     - 12.195 - 6.1 - 0.37
+   * - AHB port paths
+     - 10.4 ns inside
+     - 20 - 9.0 - 0.6
+   * - Dequeue command to buffer read request
+     - 4 edges, 5 allowed
+     - Edge 0 takes the command, edges 1 to 3 end I, R and D, and edge 4
+       registers ``br_req_valid``.
+   * - Enqueue event after the last ``bw_`` beat
+     - 6 edges, 12 allowed
+     - One cycle behind a dequeue, then I, R, D, L and W
+   * - Throughput
+     - 11.71 Mcells/s each way
+     - 82 MHz / 7
+   * - Size
+     - 34,000 cells
+     - Counted in the synthesized netlist, buffers and ties aside
+   * - Static IR drop
+     - 3% per rail
+     - 54 mV at 1.80 V, with 4 mW for each SRAM
+
+The SRAM view gives read data 0.38 to 0.53 ns after the falling edge at the
+typical corner. The kit's cells are about 2.1 times slower at the slow corner,
+so the plan takes 0.53 x 2.1 = 1.1 ns. Sign-off derates the typical view by
+10% only, so its figure for these paths will look better than the plan's. The
+view's 0.04 ns transition limit on the address and mask pins can't be met by
+any cell. Each address pin gets its own driver next to the pin, the mask pins
+are tied high, and the limit is replaced in the sign-off configuration with its
+reason. Hold at the macro inputs rests on the same typical view and is also an
+estimate.
+
+At 11.71 Mcells/s the block carries the two OC-48c uplinks with 3.6% to spare.
+Each uplink carries 2,396.16 Mb/s of payload, or 5.651 Mcells/s of 424-bit
+cells, so the two need 11.30 Mcells/s.
+
+The 34,000 cells are the requirement's figure. About 5,800 of them are flops
+(see Size by unit). At 26 to 31 um2 for each scan flop they take about
+0.16 mm2 of the 0.37 mm2. The outline is derived again from the first synthesis.
+
+The block is one level, so the whole 3% applies between its supply pins and its
+cells. The eight SRAMs take 8 x 4 mW = 32 mW, or 17.8 mA at 1.80 V. The
+standard cells' share comes from the activity of the sustained workload.
+
+Measured results
+----------------
+
+The figures below come from the runs recorded under ``runs/``.
+
+================================================= ========================= =================
+Figure                                            Target                    Measured
+================================================= ========================= =================
+Setup slack, ``clk``, ``func``, ss                0 ns or more at 12.195 ns not yet measured
+Setup slack, ``hclk``, ``func``, ss               0 ns or more at 20 ns     not yet measured
+Hold slack, every mode, ss and ff                 0 ns or more              not yet measured
+Setup and hold slack, ``shift``                   0 ns or more at 50 ns     not yet measured
+Enqueue throughput, workload                      11.7 Mcells/s or more     not yet measured
+Dequeue throughput, workload                      11.7 Mcells/s or more     not yet measured
+Dequeue command to buffer read request, workload  5 cycles or fewer         not yet measured
+Standard cells, synthesized                       about 34,000              not yet measured
+Core outline and utilization                      3:2, 46% at start         not yet measured
+Static IR drop, worst rail                        3% or less                not yet measured
+Estimated capacitance, nets over 100 um           within 10% of extracted   not yet measured
+Delay of the 100 worst paths after global routing within 5% of extracted    not yet measured
+DRC and LVS                                       clean                     not yet measured
+================================================= ========================= =================
+
+Size by unit
+------------
+
+The planned flops are counted from the registers this plan describes, at 16
+profiles. The cells are counted in the synthesized netlist.
+
+================= ============== ================= =================
+Unit              Planned flops  Cells             Area (mm2)
+================= ============== ================= =================
+``cqm_ingress``   about 1,230    not yet measured  not yet measured
+``cqm_enqueue``   about 600      not yet measured  not yet measured
+``cqm_freelist``  about 200      not yet measured  not yet measured
+``cqm_dequeue``   about 1,230    not yet measured  not yet measured
+``cqm_regs``      about 2,500    not yet measured  not yet measured
+Total             about 5,800    not yet measured  not yet measured
+================= ============== ================= =================
+
+Each staging unit holds a two-cell buffer of 2 x 7 x 72 = 1,008 flops and its
+pin registers. The register block holds 30 + 12 + 96 = 138 flops for each
+profile, 2,208 at 16 profiles, so each profile added or removed changes the
+count by 138 flops.
