@@ -1,0 +1,32 @@
+# Layout settings up to placement
+
+export LAYOUT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# Floorplan
+export FLOORPLAN_UTILIZATION = 0.46
+export FLOORPLAN_ASPECT = 1.5
+export FLOORPLAN_CHANNEL = 60
+export FLOORPLAN_ROW_CHANNEL = 200
+export FLOORPLAN_NETLIST = $(RESULTS_DIR)/1_2_yosys.v
+export FLOORPLAN_LIBS = $(SLOW_LIB_FILES)
+export PRE_FLOORPLAN_TCL = $(LAYOUT_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS = $(LAYOUT_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)/macros.tcl
+export PDN_TCL = $(LAYOUT_DIR)/pdn.tcl
+
+# Cells keep 2 um off the macros, like the rows and the power grid
+export MACRO_PLACE_HALO = 2 2
+
+# Pins
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2
+
+# Placement
+# Routability mode stays off: the macro channels carry soft blockages instead,
+# and the cells fill only a fifth of the free rows.
+export PLACE_DENSITY = 0.50
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/global_place_hook.tcl
+export PRE_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/detail_place_padding.tcl
