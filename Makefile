@@ -1,0 +1,188 @@
+# Cell queue manager
+
+include tools/tools.mk
+.DEFAULT_GOAL := all
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+MAKEFLAGS += --no-builtin-rules
+
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
+TOP := cqm
+BUILD := build
+PLATFORM := $(BUILD)/platform
+FLOW := $(BUILD)/flow
+RESULTS := $(FLOW)/results
+REPORTS := $(FLOW)/reports
+LOGS := $(FLOW)/logs
+STAMPS := $(FLOW)/stamps
+SIGNOFF := signoff run signoff/$(TOP).toml -j $(THREADS)
+
+# Checks of the sign-off command that CI runs before the flow
+CI_SIGNOFF_CHECKS := lock,design,bench
+
+# Read the RTL's file list from design.json
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifeq ($(strip $(RTL)),)
+$(error design.json gives no RTL files)
+endif
+
+# Inputs that the design calls asynchronous, from design.json
+ASYNC_INPUTS := $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(r["port"] for r in [d["reset"]] + d.get("more_resets", []) if not r.get("sync")))')
+
+# Run the flow scripts with every result under build/flow
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(FLOW) \
+	RESULTS_DIR=$(CURDIR)/$(RESULTS) \
+	REPORTS_DIR=$(CURDIR)/$(REPORTS) \
+	LOG_DIR=$(CURDIR)/$(LOGS) \
+	OBJECTS_DIR=$(CURDIR)/$(FLOW)/objects \
+	$(ORFS_TOOLS)
+
+# Files that every stage of the flow reads
+FLOW_CONFIG := flow/config.mk flow/layout.mk flow/stage_inputs.py tools/tools.mk $(PLATFORM)/inputs.sha256
+
+# Hook variables of each stage, by name
+SYNTH_HOOKS := %SYNTH_TCL PLATFORM_TCL
+FLOORPLAN_HOOKS := %FLOORPLAN_TCL %MACRO_PLACE_TCL MACRO_PLACEMENT MACRO_PLACEMENT_TCL %TAPCELL_TCL \
+	%PDN_TCL IO_CONSTRAINTS FOOTPRINT FOOTPRINT_TCL FLOORPLAN_DEF MAKE_TRACKS FASTROUTE_TCL PLATFORM_TCL
+PLACE_HOOKS := %GLOBAL_PLACE_SKIP_IO_TCL %IO_PLACEMENT_TCL %GLOBAL_PLACE_TCL IO_CONSTRAINTS PLATFORM_TCL
+
+# List the files that the flow's variables matching $1 name, with the scripts
+# beside them that they name in turn
+orfs_files = $(shell $(ORFS) -s --eval 'orfs-files: ; @echo $$(sort $$(foreach name,$$(filter $1,$$(.VARIABLES)),$$(wildcard $$($$(name)))))' orfs-files)
+stage_files = $(shell $(PYTHON) flow/stage_inputs.py $(call orfs_files,$1))
+
+# Write the stamp $@ anew only when the content of the files $1 changes, so
+# that a stage runs again when its inputs change and not when they are touched
+define stamp
+@mkdir -p $(@D)
+@sha256sum $1 | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "[$$(date +%T)] inputs of $(@F) changed"; fi
+endef
+
+progress = @echo "[$$(date +%T)] $1"
+
+.PHONY: all platform synth floorplan place equiv early check bench model ci clean FORCE
+FORCE:
+
+all: place
+
+# Technology set-up
+platform: $(PLATFORM)/inputs.sha256
+
+$(PLATFORM)/inputs.sha256: FORCE
+	@$(PYTHON) flow/platform/make_platform.py --out $(PLATFORM)
+
+# Synthesis
+synth: $(RESULTS)/synth.v
+
+$(STAMPS)/synth: $(PLATFORM)/inputs.sha256 FORCE
+	$(call stamp,design.json $(RTL) $(SYNTH_SCRIPT) tools/tools.mk constraints/$(TOP).sdc $(PLATFORM)/inputs.sha256)
+
+$(RESULTS)/synth.v: $(STAMPS)/synth
+	$(call progress,synthesis)
+	@mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
+	rm -rf $@ $(RESULTS)/synth_stages
+	PLATFORM_DIR=$(PLATFORM) SDC_FILE=constraints/$(TOP).sdc RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) \
+	SYNTH_THREADS=$(THREADS) $(SYNTH_TOOL) $(SYNTH_SCRIPT) $(RTL) 2>&1 | tee $(LOGS)/synth.log
+	@test -s $@
+	@cat $(REPORTS)/synth_cells_by_unit.txt
+	@grep -E '^(worst slack|total negative slack)' $(REPORTS)/synth_results.txt
+	@grep -h 'FLOW-040' $(LOGS)/synth.log
+
+# Netlist into the flow's database
+$(STAMPS)/1_synth: $(RESULTS)/synth.v FORCE
+	$(call stamp,$(RESULTS)/synth.v constraints/$(TOP).sdc $(FLOW_CONFIG) $(call stage_files,$(SYNTH_HOOKS)))
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/1_synth
+	$(call progress,flow: netlist into the database)
+	rm -f $(RESULTS)/1_*
+	$(ORFS) do-yosys do-1_synth
+
+# Floorplan, macros, taps, power grid and scan flops
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(STAMPS)/2_floorplan: $(RESULTS)/1_synth.odb FORCE
+	$(call stamp,$(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc $(FLOW_CONFIG) $(call stage_files,$(FLOORPLAN_HOOKS)))
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/2_floorplan
+	$(call progress,flow: floorplan)
+	rm -f $(RESULTS)/2_*
+	$(ORFS) do-floorplan
+
+# Global placement with the scan chains stitched
+place: $(RESULTS)/3_place_gp.def
+
+$(STAMPS)/3_place: $(RESULTS)/2_floorplan.odb FORCE
+	$(call stamp,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(FLOW_CONFIG) $(call stage_files,$(PLACE_HOOKS)))
+
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/3_place
+	$(call progress,flow: global placement)
+	rm -f $(RESULTS)/3_*
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Check the placed design, then write its DEF and netlist
+$(STAMPS)/3_check: $(RESULTS)/3_3_place_gp.odb FORCE
+	$(call stamp,$(RESULTS)/3_3_place_gp.odb constraints/$(TOP).sdc flow/check_placed.tcl $(FLOW_CONFIG))
+
+$(RESULTS)/3_place_gp.def: $(STAMPS)/3_check
+	$(call progress,flow: check of the placed design)
+	rm -f $@ $(RESULTS)/3_place_gp.v
+	ASYNC_INPUTS="$(ASYNC_INPUTS)" $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=3_9_check
+	@if grep -E 'STA-[0-9]+\].*(not found|does nothing)' $(LOGS)/3_9_check.log; then \
+		echo "check_placed: constraints above match nothing"; exit 1; fi
+	@test -s $@ && test -s $(RESULTS)/3_place_gp.v
+
+# Equivalence of the placed netlist and the RTL, scan held off
+equiv: $(RESULTS)/3_place_gp.def
+	$(call progress,equivalence of the placed netlist and the RTL)
+	@mkdir -p $(FLOW)/equiv
+	$(PYTHON) $(EQUIV_JOB) --work $(FLOW)/equiv --top $(TOP) --netlist $(RESULTS)/3_place_gp.v \
+		--rtl $(RTL) --lib $(PLATFORM)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(wildcard $(PLATFORM)/macros/*.lib) \
+		--hints $(RESULTS)/synth_stages --clock clk --clock hclk --constant scan_en=0 --remove-port scan_out \
+		--budget $(EQUIV_BUDGET_S) --threads $(THREADS) --reference-tool "$(REFERENCE_TOOL)"
+	cd $$(realpath $(FLOW)/equiv) && $(EQUIV_TOOL) --config job.yaml
+	$(call progress,equivalence proved)
+
+# Constraints and taps of the placed design, by the sign-off command
+early: $(RESULTS)/3_place_gp.def
+	$(call progress,sign-off of constraints and taps on the placed design)
+	$(SIGNOFF) --early $(RESULTS)/3_place_gp.def --out $(FLOW)/early
+
+# Floorplan and scan targets of the placed design
+check: $(RESULTS)/3_place_gp.def
+	$(call progress,floorplan and scan targets)
+	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) LOG_DIR=$(LOGS) PLATFORM_DIR=$(PLATFORM) \
+	PLACED_DEF=$(RESULTS)/3_place_gp.def $(PYTHON) scripts/check_layout.py
+
+# Testbench on the RTL, by the sign-off command
+bench:
+	$(call progress,sign-off: $(CI_SIGNOFF_CHECKS))
+	$(SIGNOFF) --only $(CI_SIGNOFF_CHECKS) --out $(FLOW)/bench
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model
+
+# Everything that CI runs, in order, stopping at the first failure
+ci:
+	$(call progress,ci: start)
+	$(MAKE) --no-print-directory bench
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory floorplan
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory check
+	$(call progress,ci: pass)
+
+clean:
+	rm -rf $(FLOW) $(PLATFORM)
