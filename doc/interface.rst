@@ -636,7 +636,8 @@ the event or the register write.
    * - ``[21:11]``
      - Depth
    * - ``[31:22]``
-     - Cells of the open frame still queued
+     - Open-frame count: cells queued since the open frame began, OAM and RM
+       cells among them, less those dequeued since
 
 Context commands
 ~~~~~~~~~~~~~~~~

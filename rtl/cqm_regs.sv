@@ -109,7 +109,7 @@ module cqm_regs #(
     logic                    core_irq;
     logic [15:0]             header_errors;
     logic [15:0]             header_base;
-    logic [PROFILE_BITS-1:0] command_profile;
+    logic [4:0]              command_profile;
     logic                    command_status;
     logic [31:0]             context_queue;
     logic [31:0]             context_frame;
@@ -369,7 +369,7 @@ module cqm_regs #(
     end
 
     // Context commands
-    assign cmd_profile = 5'(command_profile);
+    assign cmd_profile = command_profile;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -385,7 +385,7 @@ module cqm_regs #(
                 cmd_req <= 1'b1;
                 cmd_op <= access_data[16:15];
                 cmd_circuit <= access_data[9:0];
-                command_profile <= PROFILE_BITS'(access_data[14:10] % 5'(PROFILES));
+                command_profile <= access_data[14:10];
             end else if (cmd_grant) begin
                 cmd_req <= 1'b0;
             end

@@ -9,4 +9,23 @@ module cqm_sram_512x32 (
     input  logic [8:0]  wr_addr,
     input  logic [31:0] wr_data
 );
+
+    // Port 0 reads nothing
+    logic [31:0] unused_port0_data;
+
+    // Write on port 0, read on port 1
+    sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+        .clk0   (clk),
+        .csb0   (~wr_en),
+        .web0   (1'b0),
+        .wmask0 (4'b1111),
+        .addr0  (wr_addr),
+        .din0   (wr_data),
+        .dout0  (unused_port0_data),
+        .clk1   (clk),
+        .csb1   (~rd_en),
+        .addr1  (rd_addr),
+        .dout1  (rd_data)
+    );
+
 endmodule
