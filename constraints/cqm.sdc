@@ -104,16 +104,23 @@ set_output_delay {*}$core_outside -min 0.0 $scheduler_outputs
 
 # Time the test ports
 # The tester drives them from the core clock's edge. In functional clocking
-# they get the hub's budget, and scan_en and test_mode are timed only in the flow.
+# they get the hub's budget.
 set test_inputs [get_ports {scan_in[*]}]
-if {$cqm_mode eq "flow"} {
-    lappend test_inputs {*}[get_ports {scan_en test_mode}]
-}
 set test_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$core_outside -max $test_budget $test_inputs
 set_input_delay {*}$core_outside -min 0.0 $test_inputs
 set_output_delay {*}$core_outside -max $test_budget $test_outputs
 set_output_delay {*}$core_outside -min 0.0 $test_outputs
+
+# Time the test controls in the flow
+# scan_en and test_mode act only in shift, which gives them 30 ns of its 50 ns
+# period. The flow times them at the core period with no outside delay, which
+# is tighter still and leaves their trees inside one core period.
+if {$cqm_mode eq "flow"} {
+    set test_controls [get_ports {scan_en test_mode}]
+    set_input_delay {*}$core_outside -max 0.0 $test_controls
+    set_input_delay {*}$core_outside -min 0.0 $test_controls
+}
 
 # Time the AHB-Lite slave
 # hresetn is released synchronously to hclk, so it is timed like the other AHB inputs.

@@ -516,7 +516,7 @@ ignores writes, with an OKAY response. Reserved bits read as 0.
      - ``INFO``
      - RO
      - see fields
-     - ``[7:0]`` number of profiles (16), ``[19:8]`` buffer cells (2048),
+     - ``[7:0]`` number of profiles (24), ``[19:8]`` buffer cells (2048),
        ``[31:20]`` 0
    * - 0x004
      - ``FREE_CELLS``
@@ -545,7 +545,8 @@ ignores writes, with an OKAY response. Reserved bits read as 0.
      - RW
      - 0
      - ``[9:0]`` circuit, ``[20:16]`` profile, ``[25:24]`` operation:
-       0 read context, 1 set profile, 2 flush, 3 none. A write runs the command.
+       0 read context, 1 set profile, 2 flush, 3 reserved (acts as read
+       context). A write runs the command.
    * - 0x024
      - ``CMD_STATUS``
      - RO
@@ -599,7 +600,7 @@ ignores writes, with an OKAY response. Reserved bits read as 0.
      - 0
      - 32-bit saturating count
 
-Profiles are numbered from 0 to one less than ``INFO[7:0]`` (16 profiles as
+Profiles are numbered from 0 to one less than ``INFO[7:0]`` (24 profiles as
 built). Profile registers of higher numbers read as 0. A set-profile command
 with a profile number of ``INFO[7:0]`` or more is refused like one on a queue
 that is not empty. ``irq`` is high while any
@@ -633,6 +634,7 @@ the event or the register write.
      - Field
    * - ``[10:0]``
      - Last-frame tail: the last cell queued outside a frame or ending a frame
+       (meaningful while depth exceeds the open-frame count)
    * - ``[21:11]``
      - Depth
    * - ``[31:22]``

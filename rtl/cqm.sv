@@ -1,7 +1,7 @@
 // Cell queue manager
 
 module cqm #(
-    parameter int PROFILES = 16
+    parameter int PROFILES = 24
 ) (
     // clocks, resets and test
     input  logic        clk,

@@ -291,13 +291,9 @@ module cqm_dequeue (
     end
 
     // The context pipeline grants a dequeue in the cycle it is raised
-    always_comb begin
-        assert final (!rst_n | !deq_req | deq_grant);
-    end
+    assert property (@(posedge clk) disable iff (!rst_n) !deq_req | deq_grant);
 
     // The ring holds no more cells than are owed, at most three
-    always_comb begin
-        assert final (!rst_n | (2'(append_pointer - receive_pointer) <= owed));
-    end
+    assert property (@(posedge clk) disable iff (!rst_n) (2'(append_pointer - receive_pointer) <= owed));
 
 endmodule

@@ -333,8 +333,6 @@ module cqm_ingress (
     end
 
     // The free-list unit keeps offering the same cell until it is taken
-    always_comb begin
-        assert final (!rst_n | !alloc_take | (alloc_valid & (alloc_cell == slot_cell[pin_slot])));
-    end
+    assert property (@(posedge clk) disable iff (!rst_n) !alloc_take | (alloc_valid & (alloc_cell == slot_cell[pin_slot])));
 
 endmodule

@@ -53,6 +53,7 @@ module cqm_regs #(
 );
 
     localparam int PROFILE_BITS = $clog2(PROFILES);
+    localparam int GROUPS = (PROFILES + 3) / 4;
 
     // AHB slave
     logic                    take_transfer;
@@ -77,6 +78,7 @@ module cqm_regs #(
     logic                    seen_low;
     logic                    start;
     logic                    access;
+    logic                    read_late;
     logic                    command;
     logic                    core_acknowledge;
     logic [9:0]              access_address;
@@ -98,7 +100,9 @@ module cqm_regs #(
     logic [PROFILES-1:0]     mid_clear;
     logic [PROFILES-1:0]     purged_clear;
     logic [31:0]             fixed_word;
-    logic [31:0]             profile_word;
+    logic [31:0]             group_word [GROUPS];
+    logic [31:0]             read_fixed;
+    logic [31:0]             read_group [GROUPS];
     logic [31:0]             word_of [PROFILES];
 
     // Core registers
@@ -247,12 +251,13 @@ module cqm_regs #(
     );
 
     assign start = core_request & seen_low & init_done & !access & !command & !core_acknowledge;
-    assign finish = (access & !command_write) | (command & cmd_done);
+    assign finish = (write_strobe & !command_write) | read_late | (command & cmd_done);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             seen_low <= 1'b0;
             access <= 1'b0;
+            read_late <= 1'b0;
             command <= 1'b0;
             core_acknowledge <= 1'b0;
             access_address <= 10'd0;
@@ -265,6 +270,7 @@ module cqm_regs #(
                 seen_low <= 1'b1;
             end
             access <= start;
+            read_late <= access & !access_write;
             if (start) begin
                 access_address <= crossing_address;
                 access_write <= crossing_write;
@@ -282,6 +288,15 @@ module cqm_regs #(
             end
         end
     end
+
+    function automatic logic [31:0] group_or(input logic [31:0] words [GROUPS]);
+        logic [31:0] result;
+        result = 32'd0;
+        for (int g = 0; g < GROUPS; g++) begin
+            result = result | words[g];
+        end
+        return result;
+    endfunction
 
     // Decode the access
     assign write_strobe = access & access_write;
@@ -329,17 +344,30 @@ module cqm_regs #(
         end
     end
 
-    always_comb begin
-        profile_word = 32'd0;
-        for (int p = 0; p < PROFILES; p++) begin
-            profile_word = profile_word | ({32{profile_hit[p]}} & word_of[p]);
+    // Read in two steps, profiles in groups of four first, so that the
+    // select tree fits one clock
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+        always_comb begin
+            group_word[g] = 32'd0;
+            for (int p = 4 * g; p < 4 * g + 4 && p < PROFILES; p++) begin
+                group_word[g] = group_word[g] | ({32{profile_hit[p]}} & word_of[p]);
+            end
         end
     end
 
     // Read data needs no reset, since the slave takes it only with the acknowledge
     always_ff @(posedge clk) begin
         if (access & !access_write) begin
-            core_read_data <= fixed_word | profile_word;
+            read_fixed <= fixed_word;
+            for (int g = 0; g < GROUPS; g++) begin
+                read_group[g] <= group_word[g];
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (read_late) begin
+            core_read_data <= read_fixed | group_or(read_group);
         end
     end
 
