@@ -22,11 +22,13 @@
   "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
   "bench": {
     "top": "cqm_tb",
-    "files": ["tb/cqm_model_pkg.sv", "tb/cqm_tb.sv"],
+    "files": ["tb/cqm_model_pkg.sv", "tb/cqm_cells_pkg.sv", "tb/cqm_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=discard", "+test=races", "+test=counterexamples",
+                 "+test=errors", "+test=registers", "+test=resets",
+                 "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/cqm_model_pkg.sv",
