@@ -186,3 +186,12 @@ ci:
 
 clean:
 	rm -rf $(FLOW) $(PLATFORM)
+
+# Picture of the placed layout, drawn by OpenROAD's own viewer
+image: $(REPORTS)/layout.png
+
+$(REPORTS)/layout.png: $(RESULTS)/3_place_gp.def flow/layout_image.tcl
+	$(call progress,drawing the placed layout)
+	TECH_LEF=$(PLATFORM)/lef/sky130_fd_sc_hd.tlef SC_LEF=$(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
+	ADDITIONAL_LEFS="$(wildcard $(PLATFORM)/macros/*.lef)" LAYOUT_IMAGE_DEF=$< LAYOUT_IMAGE=$@ \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/layout_image.tcl > $(LOGS)/image.log 2>&1

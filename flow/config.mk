@@ -9,7 +9,7 @@ export PLATFORM_DIR = $(DESIGN_HOME)/build/platform
 
 # Take the netlist from synthesis
 export VERILOG_FILES := $(addprefix $(DESIGN_HOME)/,$(shell cd $(DESIGN_HOME) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
-export SYNTH_NETLIST_FILES = $(DESIGN_HOME)/build/flow/results/synth.v
+export SYNTH_NETLIST_FILES = $(RESULTS_DIR)/synth.v
 
 # Read the flow's constraints
 # The flow copies SDC_FILE and unsets it after synthesis; CONSTRAINTS_SDC keeps

@@ -15,6 +15,6 @@ proc save_layout_image {} {
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -resolution 2.0 $::env(LAYOUT_IMAGE)
+  save_image -resolution 2.5 $::env(LAYOUT_IMAGE)
 }
 gui::show save_layout_image false
