@@ -579,9 +579,12 @@ At 11.71 Mcells/s the block carries the two OC-48c uplinks with 3.6% to spare.
 Each uplink carries 2,396.16 Mb/s of payload, or 5.651 Mcells/s of 424-bit
 cells, so the two need 11.30 Mcells/s.
 
-The 34,000 cells are the requirement's figure. About 5,800 of them are flops
-(see Size by unit). At 26 to 31 um2 for each scan flop they take about
-0.16 mm2 of the 0.37 mm2. The outline is derived again from the first synthesis.
+The 34,000 cells are the requirement's planned figure. The first synthesis of
+the whole RTL gave 19,828 cells at 16 profiles, and the profile count was then
+set to the allowed maximum of 24, which gives 26,136 cells (see Size by unit).
+The measured 26,136 cells replace the planned 34,000 as the block's size;
+nothing is added to reach the plan. The outline is derived from this synthesis
+(run 03): a core of 2,700.7 x 1,800.6 um with a spine of 183 um.
 
 The block is one level, so the whole 3% applies between its supply pins and its
 cells. The eight SRAMs take 8 x 4 mW = 32 mW, or 17.8 mA at 1.80 V. The
@@ -590,42 +593,50 @@ standard cells' share comes from the activity of the sustained workload.
 Measured results
 ----------------
 
-The figures below come from the runs recorded under ``runs/``.
+The figures below come from the runs recorded under ``runs/``. The testbench
+figures come from the sign-off command's bench check on commit ``238bfe0``,
+the others from run 03 (commit ``e29d586``), which reaches global placement.
 
-================================================= ========================= =================
+================================================= ========================= =========================
 Figure                                            Target                    Measured
-================================================= ========================= =================
-Setup slack, ``clk``, ``func``, ss                0 ns or more at 12.195 ns not yet measured
-Setup slack, ``hclk``, ``func``, ss               0 ns or more at 20 ns     not yet measured
+================================================= ========================= =========================
+Setup slack, ``clk``, ``func``, ss, placed        0 ns or more at 12.195 ns -0.465 ns (no repair yet)
+Setup slack, ``hclk``, ``func``, ss, placed       0 ns or more at 20 ns     met
 Hold slack, every mode, ss and ff                 0 ns or more              not yet measured
 Setup and hold slack, ``shift``                   0 ns or more at 50 ns     not yet measured
-Enqueue throughput, workload                      11.7 Mcells/s or more     not yet measured
-Dequeue throughput, workload                      11.7 Mcells/s or more     not yet measured
-Dequeue command to buffer read request, workload  5 cycles or fewer         not yet measured
-Standard cells, synthesized                       about 34,000              not yet measured
-Core outline and utilization                      3:2, 46% at start         not yet measured
+Enqueue throughput, workload                      11.7 Mcells/s or more     11.71 Mcells/s
+Dequeue throughput, workload                      11.7 Mcells/s or more     11.71 Mcells/s
+Dequeue command to buffer read request, workload  5 cycles or fewer         5 cycles
+Standard cells, synthesized                       about 34,000              26,136 at 24 profiles
+Core outline and utilization                      3:2, 46% at start         1.50, 45.99%
 Static IR drop, worst rail                        3% or less                not yet measured
 Estimated capacitance, nets over 100 um           within 10% of extracted   not yet measured
 Delay of the 100 worst paths after global routing within 5% of extracted    not yet measured
 DRC and LVS                                       clean                     not yet measured
-================================================= ========================= =================
+================================================= ========================= =========================
 
 Size by unit
 ------------
 
 The planned flops are counted from the registers this plan describes, at 16
-profiles. The cells are counted in the synthesized netlist.
+profiles. The cells and registers are counted in the synthesized netlist of
+run 03 at 24 profiles, buffers and ties aside, and the area is the cells' area
+from the slow library.
 
-================= ============== ================= =================
-Unit              Planned flops  Cells             Area (mm2)
-================= ============== ================= =================
-``cqm_ingress``   about 1,230    not yet measured  not yet measured
-``cqm_enqueue``   about 600      not yet measured  not yet measured
-``cqm_freelist``  about 200      not yet measured  not yet measured
-``cqm_dequeue``   about 1,230    not yet measured  not yet measured
-``cqm_regs``      about 2,500    not yet measured  not yet measured
-Total             about 5,800    not yet measured  not yet measured
-================= ============== ================= =================
+================= ============== ======== ========== ============
+Unit              Planned flops  Cells    Registers  Area (mm2)
+================= ============== ======== ========== ============
+``cqm_ingress``   about 1,230    2,364    1,276      0.035
+``cqm_enqueue``   about 600      2,435    497        0.026
+``cqm_freelist``  about 200      656      125        0.007
+``cqm_dequeue``   about 1,230    2,404    1,274      0.035
+``cqm_regs``      about 2,500    18,260   3,826      0.182
+Top level                        17       2          0.0002
+Total             about 5,800    26,136   7,000      0.285
+================= ============== ======== ========== ============
+
+The areas of ``cqm_enqueue`` and ``cqm_freelist`` leave out their SRAM macros
+(1.16 and 0.82 mm2 with them).
 
 Each staging unit holds a two-cell buffer of 2 x 7 x 72 = 1,008 flops and its
 pin registers. The register block holds 30 + 12 + 96 = 138 flops for each
