@@ -25,7 +25,7 @@ STAMPS := $(FLOW)/stamps
 SIGNOFF := signoff run signoff/$(TOP).toml -j $(THREADS)
 
 # Checks of the sign-off command that CI runs before the flow
-CI_SIGNOFF_CHECKS := lock,design,bench
+CI_SIGNOFF_CHECKS := lock,design,bench,mutants
 
 # Read the RTL's file list from design.json
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
