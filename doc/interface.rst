@@ -705,7 +705,12 @@ two ``clk`` cycles, and the block then clears its queue and frame tables in 512
 cycles. Until that is done ``ci_ready``, ``sch_deq_ready`` and ``br_rsp_ready``
 stay low, ``bw_valid``, ``br_req_valid``, ``co_valid``, ``sch_enq_valid`` and
 ``sch_res_valid`` stay low, and AHB accesses end with ERROR. In the first cycle
-after initialization ends every port accepts a transfer. The hub must drop any
+after initialization ends every port accepts a transfer. The AHB slave learns
+of the end of initialization through a synchronizer, so it holds an access
+whose core is not ready for up to three ``hclk`` cycles before answering ERROR.
+An access whose address phase falls within those three ``hclk`` cycles before
+initialization ends can therefore end with either response, and one that ends
+OKAY is carried out whole. The hub must drop any
 read still in flight when ``rst_n`` falls, and expect a cell whose beats it did
 not all receive on ``bw_`` to be written again later.
 

@@ -66,6 +66,41 @@ module cqm_tb;
 
   cqm dut (.*);
 
+  // Inputs change 1 ns after the falling edge, so that a flop clocked on the
+  // wrong edge takes the previous cycle's value
+  logic bw_ready_d;
+  logic br_req_ready_d;
+  logic br_rsp_valid_d;
+  logic [71:0] br_rsp_data_d;
+  logic ci_valid_d;
+  logic ci_first_d;
+  logic [71:0] ci_data_d;
+  logic co_ready_d;
+  logic sch_deq_valid_d;
+  logic [9:0] sch_deq_circuit_d;
+  logic hsel_d;
+  logic [11:0] haddr_d;
+  logic [1:0] htrans_d;
+  logic hwrite_d;
+  logic [2:0] hsize_d;
+  logic [31:0] hwdata_d;
+  assign #1 bw_ready = bw_ready_d;
+  assign #1 br_req_ready = br_req_ready_d;
+  assign #1 br_rsp_valid = br_rsp_valid_d;
+  assign #1 br_rsp_data = br_rsp_data_d;
+  assign #1 ci_valid = ci_valid_d;
+  assign #1 ci_first = ci_first_d;
+  assign #1 ci_data = ci_data_d;
+  assign #1 co_ready = co_ready_d;
+  assign #1 sch_deq_valid = sch_deq_valid_d;
+  assign #1 sch_deq_circuit = sch_deq_circuit_d;
+  assign #1 hsel = hsel_d;
+  assign #1 haddr = haddr_d;
+  assign #1 htrans = htrans_d;
+  assign #1 hwrite = hwrite_d;
+  assign #1 hsize = hsize_d;
+  assign #1 hwdata = hwdata_d;
+
   // A single slave on the bus
   assign hready = hreadyout;
 
@@ -530,12 +565,12 @@ module cqm_tb;
     bw_cell_end = cycle;
     req_pending = 0;
     rsp_took_last = 0;
-    br_rsp_valid = 0;
+    br_rsp_valid_d = 0;
     co_beat = 0;
     ci_dropping = 0;
     if (ci_active && (ci_beat != 0 || ci_took_last)) begin
       ci_active = 0;
-      ci_valid = 0;
+      ci_valid_d = 0;
       ci_took_last = 0;
     end
     last_ingress_entry = cycle;
@@ -608,18 +643,18 @@ module cqm_tb;
   function automatic void drive_scheduler();
     bit took;
     if (sch_took_last) begin
-      sch_deq_valid = 0;
+      sch_deq_valid_d = 0;
       sch_took_last = 0;
       sch_exact = 0;
       sched_gap = sched_gap_max > 0 ? $urandom_range(sched_gap_max, 0) : 0;
     end
-    if (!sch_deq_valid && sched_enable) begin
+    if (!sch_deq_valid_d && sched_enable) begin
       if (sched_gap > 0) begin
         sched_gap--;
       end else if (sched_q.size() != 0) begin
         if (sched_q[0].at < 0 || sched_q[0].at == edge_next) begin
-          sch_deq_valid = 1;
-          sch_deq_circuit = sched_q[0].circuit;
+          sch_deq_valid_d = 1;
+          sch_deq_circuit_d = sched_q[0].circuit;
           sch_exact = sched_q[0].at >= 0;
         end else if (sched_q[0].at < edge_next) begin
           fail($sformatf("bench: planned dequeue at edge %0d was missed", sched_q[0].at));
@@ -635,15 +670,15 @@ module cqm_tb;
           cmd.flush_race = 0;
           sched_q.push_back(cmd);
           sched_count[c] = sched_count[c] - 1;
-          sch_deq_valid = 1;
-          sch_deq_circuit = c;
+          sch_deq_valid_d = 1;
+          sch_deq_circuit_d = c;
           sch_exact = 0;
         end
       end
     end
 
-    took = sch_deq_valid && sch_deq_ready === 1'b1;
-    if (sch_deq_valid && sch_exact && !took)
+    took = sch_deq_valid_d && sch_deq_ready === 1'b1;
+    if (sch_deq_valid_d && sch_exact && !took)
       fail($sformatf("dequeue planned for edge %0d was not taken (sch_deq_ready low)", edge_next));
     if (took) begin
       command_t cmd;
@@ -777,7 +812,7 @@ module cqm_tb;
   function automatic void drive_cell_in();
     bit took;
     if (ci_took_last) begin
-      ci_valid = 0;
+      ci_valid_d = 0;
       ci_took_last = 0;
       ci_beat++;
       if (ci_beat == 7)
@@ -798,18 +833,18 @@ module cqm_tb;
         ci_wait = ci_cur.gap;
       end
     end
-    if (ci_active && !ci_valid) begin
+    if (ci_active && !ci_valid_d) begin
       if (ci_wait > 0) begin
         ci_wait--;
       end else begin
-        ci_valid = 1;
-        ci_first = ci_cur.first[ci_beat];
-        ci_data = ci_cur.beats[ci_beat];
+        ci_valid_d = 1;
+        ci_first_d = ci_cur.first[ci_beat];
+        ci_data_d = ci_cur.beats[ci_beat];
       end
     end
-    took = ci_valid && ci_ready === 1'b1;
+    took = ci_valid_d && ci_ready === 1'b1;
     if (took)
-      ci_beat_taken(edge_next, ci_beat, ci_first, ci_data);
+      ci_beat_taken(edge_next, ci_beat, ci_first_d, ci_data_d);
     ci_took_last = took;
   endfunction
 
@@ -936,18 +971,18 @@ module cqm_tb;
 
   function automatic void drive_buffer_write();
     bit took;
-    bw_ready = cells::chance(bw_ready_percent);
+    bw_ready_d = cells::chance(bw_ready_percent);
     bw_holding_last = 0;
     if (bw_hold_last && bw_valid === 1'b1 && bw_addr[2:0] == 6) begin
-      bw_ready = edge_next == bw_release_edge;
-      bw_holding_last = !bw_ready;
+      bw_ready_d = edge_next == bw_release_edge;
+      bw_holding_last = !bw_ready_d;
     end
     if (core_state == CORE_READY && bw_was_waiting) begin
       if (bw_valid !== 1'b1 || bw_addr !== bw_addr_last || bw_data !== bw_data_last)
         fail("bw_ dropped or changed a beat before the hub took it");
     end
-    took = bw_valid === 1'b1 && bw_ready;
-    bw_was_waiting = bw_valid === 1'b1 && !bw_ready && core_state == CORE_READY;
+    took = bw_valid === 1'b1 && bw_ready_d;
+    bw_was_waiting = bw_valid === 1'b1 && !bw_ready_d && core_state == CORE_READY;
     bw_addr_last = bw_addr;
     bw_data_last = bw_data;
     if (took)
@@ -981,7 +1016,7 @@ module cqm_tb;
   function automatic void drive_buffer_read();
     bit took;
     // requests
-    br_req_ready = cells::chance(br_req_ready_percent);
+    br_req_ready_d = cells::chance(br_req_ready_percent);
     if (core_state == CORE_READY && req_waiting && (br_req_valid !== 1'b1 || br_req_cell !== req_cell_last))
       fail("br_req dropped or changed a request before the hub took it");
     if (br_req_valid === 1'b1 && !req_pending) begin
@@ -989,8 +1024,8 @@ module cqm_tb;
       requests_raised++;
       req_first_q.push_back(edge_next);
     end
-    took = br_req_valid === 1'b1 && br_req_ready;
-    req_waiting = br_req_valid === 1'b1 && !br_req_ready && core_state == CORE_READY;
+    took = br_req_valid === 1'b1 && br_req_ready_d;
+    req_waiting = br_req_valid === 1'b1 && !br_req_ready_d && core_state == CORE_READY;
     req_cell_last = br_req_cell;
     if (took) begin
       read_t rd;
@@ -1012,14 +1047,14 @@ module cqm_tb;
     // responses
     if (rsp_took_last) begin
       rsp_took_last = 0;
-      br_rsp_valid = 0;
+      br_rsp_valid_d = 0;
       hub_reads[0].beat++;
       if (hub_reads[0].beat == 7) begin
         hub_masks.push_back(hub_reads[0].mask);
         void'(hub_reads.pop_front());
       end
     end
-    if (!br_rsp_valid && hub_reads.size() != 0 && edge_next >= hub_reads[0].ready_at && cells::chance(br_rsp_percent)) begin
+    if (!br_rsp_valid_d && hub_reads.size() != 0 && edge_next >= hub_reads[0].ready_at && cells::chance(br_rsp_percent)) begin
       logic [71:0] beat;
       beat = hub_mem[{hub_reads[0].buffer[10:0], hub_reads[0].beat[2:0]}];
       if (cells::chance(br_flip_percent)) begin
@@ -1033,10 +1068,10 @@ module cqm_tb;
         h.mask[h.beat] = flip;
         hub_reads[0] = h;
       end
-      br_rsp_valid = 1;
-      br_rsp_data = beat ^ hub_reads[0].mask[hub_reads[0].beat];
+      br_rsp_valid_d = 1;
+      br_rsp_data_d = beat ^ hub_reads[0].mask[hub_reads[0].beat];
     end
-    took = br_rsp_valid && br_rsp_ready === 1'b1;
+    took = br_rsp_valid_d && br_rsp_ready === 1'b1;
     if (took) begin
       if (hub_reads[0].mask[hub_reads[0].beat] != '0) begin
         event_t ev;
@@ -1056,11 +1091,11 @@ module cqm_tb;
 
   function automatic void drive_cell_out();
     bit took;
-    co_ready = cells::chance(co_ready_percent);
+    co_ready_d = cells::chance(co_ready_percent);
     if (core_state == CORE_READY && co_was_waiting && (co_valid !== 1'b1 || co_data !== co_data_last || co_first !== co_first_last))
       fail("co_ dropped or changed a beat before the uplink took it");
-    took = co_valid === 1'b1 && co_ready;
-    co_was_waiting = co_valid === 1'b1 && !co_ready && core_state == CORE_READY;
+    took = co_valid === 1'b1 && co_ready_d;
+    co_was_waiting = co_valid === 1'b1 && !co_ready_d && core_state == CORE_READY;
     co_data_last = co_data;
     co_first_last = co_first;
     if (took) begin
@@ -1194,7 +1229,8 @@ module cqm_tb;
       fail($sformatf("transfer to 0x%03h ended OKAY after a first ERROR cycle", ahb_d.address));
     if (resp === 1'b0 && ahb_d.size == 2 && bench_live) begin
       if (!r.core_was_ready && !(core_state == CORE_READY && r.address_time >= core_ready_time))
-        fail($sformatf("access to 0x%03h started while the core was not ready and ended OKAY", ahb_d.address));
+        fail($sformatf("access to 0x%03h started at %.1f ns while the core was not ready (ready at %.1f ns) and ended OKAY",
+                       ahb_d.address, r.address_time, core_ready_time));
       else if (reset_fall_time > r.address_time && r.end_time - reset_fall_time > 4 * hclk_period_ns)
         fail($sformatf("access to 0x%03h ended OKAY although a core reset cut it", ahb_d.address));
     end
@@ -1209,8 +1245,8 @@ module cqm_tb;
         ahb_results[ahb_d.id].cut = 1;
       ahb_a_valid = 0;
       ahb_d_valid = 0;
-      hsel = 0;
-      htrans = 2'b00;
+      hsel_d = 0;
+      htrans_d = 2'b00;
       ahb_age = 0;
       ahb_last_ready = 1;
       ahb_last_resp = 0;
@@ -1226,17 +1262,17 @@ module cqm_tb;
         ahb_a_valid = 1;
       end
       if (ahb_a_valid) begin
-        hsel = ahb_a.sel;
-        htrans = 2'b10;
-        haddr = ahb_a.address;
-        hwrite = ahb_a.write;
-        hsize = ahb_a.size;
+        hsel_d = ahb_a.sel;
+        htrans_d = 2'b10;
+        haddr_d = ahb_a.address;
+        hwrite_d = ahb_a.write;
+        hsize_d = ahb_a.size;
       end else begin
-        hsel = 0;
-        htrans = 2'b00;
+        hsel_d = 0;
+        htrans_d = 2'b00;
       end
       if (ahb_d_valid)
-        hwdata = ahb_d.wdata;
+        hwdata_d = ahb_d.wdata;
       if (ready) begin
         if (ahb_d_valid)
           ahb_complete(hrdata, hresp);
@@ -1313,11 +1349,10 @@ module cqm_tb;
   // ---------------------------------------------------------------------
   // Test steps
 
+  // Tests step on the falling edge, where the drivers also act; what a test
+  // sets there takes effect at that edge or the next
   task automatic tick(input int n = 1);
-    repeat (n) begin
-      @(posedge clk);
-      #1;
-    end
+    repeat (n) @(negedge clk);
   endtask
 
   task automatic hclk_ticks(input int n);
@@ -1327,7 +1362,7 @@ module cqm_tb;
   function automatic bit bench_idle();
     if (ci_q.size() != 0 || ci_active || ci_auto || ing.size() != 0)
       return 0;
-    if (sched_q.size() != 0 || sch_deq_valid || takes.size() != 0 || events.size() != 0)
+    if (sched_q.size() != 0 || sch_deq_valid_d || takes.size() != 0 || events.size() != 0)
       return 0;
     if (hub_reads.size() != 0 || co_beat != 0)
       return 0;
@@ -1437,6 +1472,8 @@ module cqm_tb;
   int service_next;
   int service_done;
   int service_pending;
+  event service_posted;
+  event service_finished;
   bit [31:0] service_result;
 
   task automatic service(input service_e kind, input int a = 0, input int b = 0, input int c = 0, input int d = 0);
@@ -1449,7 +1486,10 @@ module cqm_tb;
     s.d = d;
     service_q.push_back(s);
     service_pending++;
-    wait (service_done >= s.id);
+    -> service_posted;
+    // one shared event, so that every call site does not add a trigger of its own
+    while (service_done < s.id)
+      @(service_finished);
   endtask
 
   task automatic reg_write(input bit [11:0] address, input bit [31:0] data, input bit apply = 1);
@@ -1565,7 +1605,8 @@ module cqm_tb;
       bit [31:0] value;
       bit [31:0] expected;
       bit [31:0] mask;
-      wait (service_pending != 0);
+      while (service_pending == 0)
+        @(service_posted);
       service_pending--;
       s = service_q.pop_front();
       writes.delete();
@@ -1650,6 +1691,7 @@ module cqm_tb;
           fail($sformatf("irq is %b, expected %b (status %b, enable %b)", irq, irq_expected(), irq_status, irq_enable));
       end
       service_done = s.id;
+      -> service_finished;
     end
   end
 
@@ -1696,18 +1738,25 @@ module cqm_tb;
   // Core reset with a cell, a dequeue and AHB reads waiting, so that each
   // is taken in the first cycle after initialization
   task automatic reset_with_first_accesses(input int circuit, input int cycles);
-    ahb_result_t ra;
-    longint okay_edge;
     ci_q.delete();
-    while (sched_q.size() > (sch_deq_valid ? 1 : 0))
+    while (sched_q.size() > (sch_deq_valid_d ? 1 : 0))
       void'(sched_q.pop_back());
     put_cell(circuit, 1);
     deq(circuit);
+    reset_and_poll(cycles);
+    wait_quiet();
+  endtask
+
+  // Core reset while AHB reads poll the block until one is answered OKAY
+  task automatic reset_and_poll(input int cycles);
+    ahb_result_t ra;
+    longint okay_edge;
     okay_edge = -1;
     fork
       core_reset(cycles);
       begin
-        tick(2);
+        while (core_state == CORE_READY)
+          tick();
         while (okay_edge < 0) begin
           ahb_access(0, REG_INFO, 0, 2, 1, ra);
           if (!ra.resp && core_state == CORE_READY)
@@ -1718,7 +1767,6 @@ module cqm_tb;
     $display("resets: first AHB access answered OKAY started %0d edges after initialization ended", okay_edge - init_end_edge);
     if (okay_edge - init_end_edge > 10)
       fail($sformatf("first AHB access answered OKAY started %0d edges after initialization ended", okay_edge - init_end_edge));
-    wait_quiet();
   endtask
 
   // ---------------------------------------------------------------------
@@ -2029,7 +2077,7 @@ module cqm_tb;
     longint base;
     command_t cmd;
     tick();
-    base = cycle + 4;
+    base = cycle + 5;
     cmd.circuit = circuit;
     cmd.at = base + deq_offset;
     cmd.flush_race = 0;
@@ -2038,6 +2086,16 @@ module cqm_tb;
     tick(12);
     bw_hold_last = 0;
     wait_quiet();
+  endtask
+
+  // Empty a circuit and close any frame left open
+  task automatic clean_circuit(input int c);
+    drain(c);
+    if (in_frame[c]) begin
+      put_cell(c, 1);
+      wait_quiet();
+      drain(c);
+    end
   endtask
 
   task automatic test_races();
@@ -2051,7 +2109,7 @@ module cqm_tb;
     for (int k = -2; k <= 5; k++) begin
       for (int fill = 1; fill <= 3; fill += 2) begin
         c = 100 + (k + 2) * 2 + fill / 2;
-        $display("races: dequeue with %0d cells queued, enqueue %0d cycles later, circuit %0d", fill, k, c);
+        $display("races: dequeue with %0d cells queued, enqueue at offset %0d, circuit %0d", fill, k, c);
         for (int i = 0; i < fill; i++)
           put_frame(c, 1);
         wait_quiet();
@@ -2068,7 +2126,7 @@ module cqm_tb;
     for (int k = -1; k <= 3; k++) begin
       for (int v = 0; v < 2; v++) begin
         c = 140 + (k + 1) * 2 + v;
-        $display("races: dequeue across a frame boundary, enqueue %0d cycles later, circuit %0d", k, c);
+        $display("races: dequeue across a frame boundary, enqueue at offset %0d, circuit %0d", k, c);
         put_frame(c, 1);
         put_cell(c, v == 0 ? 0 : 1);
         wait_quiet();
@@ -2084,7 +2142,7 @@ module cqm_tb;
     for (int k = -3; k <= 3; k++) begin
       c = 160 + k + 3;
       assign_profile(c, 1);
-      $display("races: end-of-frame cell at the limit, dequeue %0d cycles later, circuit %0d", k, c);
+      $display("races: end-of-frame cell at the limit, dequeue at offset %0d, circuit %0d", k, c);
       repeat (4) put_cell(c, 0);
       wait_quiet();
       hold_last_beat(c, 1);
@@ -2117,13 +2175,15 @@ module cqm_tb;
   endtask
 
   // Sweep a dequeue across the crossing of a context command on the same circuit
-  task automatic race_commands(input int op);
+  // Setups: 0 frames A (1) and B (0, 1); 1 open frame A (0), B (0);
+  // 2 frame A (0), B (0), C (1). A fixed circuit is cleaned before each step.
+  task automatic race_commands(input int op, input int setup = 0, input int fixed = -1);
     int before_count;
     int after_count;
     int c;
     before_count = 0;
     after_count = 0;
-    for (int offset = -2; offset <= 26; offset++) begin
+    for (int offset = -2; offset <= 14; offset++) begin
       bit [31:0] q0, q0m, f0, f0m, q1, q1m, f1, f1m;
       bit [31:0] word;
       bit [31:0] got_queue;
@@ -2131,8 +2191,21 @@ module cqm_tb;
       command_t cmd;
       ahb_result_t r;
       c = 200 + (op == OP_FLUSH ? 40 : 0) + offset + 2;
-      put_frame(c, 1);
-      put_frame(c, 2);
+      if (fixed >= 0) begin
+        c = fixed;
+        clean_circuit(c);
+      end
+      case (setup)
+        0: begin
+          put_frame(c, 1);
+          put_frame(c, 2);
+        end
+        1: begin
+          put_cell(c, 0);
+          put_cell(c, 0);
+        end
+        default: put_frame(c, 3);
+      endcase
       wait_quiet();
       context_words(c, q0, q0m, f0, f0m);
       word = 0;
@@ -2195,8 +2268,10 @@ module cqm_tb;
       check_free_cells();
       drain(c);
     end
-    $display("races: %s command before the dequeue in %0d cases, after it in %0d",
-             op == OP_FLUSH ? "flush" : "context read", before_count, after_count);
+    if (op == OP_FLUSH)
+      $display("sweep: flush before the dequeue in %0d steps, after it in %0d", before_count, after_count);
+    else
+      $display("sweep: context read before the dequeue in %0d steps, after it in %0d", before_count, after_count);
     if (before_count == 0 || after_count == 0)
       fail("the command sweep did not cross the dequeue");
   endtask
@@ -2312,11 +2387,19 @@ module cqm_tb;
 
     // long stretches of backpressure on each hub port
     $display("errors: bw_ready held low");
-    random_cells(30, circuits, 0, 10);
-    bw_ready_percent = 0;
-    tick(300);
-    if (ci_ready !== 1'b0)
-      fail("ci_ready still high after 300 cycles of bw_ready low");
+    begin
+      longint beats_before;
+      beats_before = ci_beats_taken;
+      bw_ready_percent = 0;
+      random_cells(30, circuits, 0, 10);
+      tick(300);
+      $display("errors: %0d beats taken on ci_ with bw_ready low", ci_beats_taken - beats_before);
+      // both staging slots fill before ci_ready falls
+      if (ci_beats_taken - beats_before != 14)
+        fail($sformatf("%0d beats taken with bw_ready low, two staging cells hold 14", ci_beats_taken - beats_before));
+      if (ci_ready !== 1'b0)
+        fail("ci_ready still high after 300 cycles of bw_ready low");
+    end
     bw_ready_percent = 100;
     wait_quiet();
     $display("errors: br_req_ready held low");
@@ -2585,7 +2668,7 @@ module cqm_tb;
     reg_write(REG_IRQ_ENABLE, 4'h1);
     wait_quiet();
     put_cell(c, 1, 0, ERR_HEADER_PARITY);
-    while (!(ci_valid && ci_beat == 0 && ci_ready === 1'b1))
+    while (!(ci_valid_d && ci_beat == 0 && ci_ready === 1'b1))
       tick();
     check_irq_within(1, 8, "a header error");
     wait_quiet();
@@ -2770,9 +2853,14 @@ module cqm_tb;
 
     // core reset at every phase of a crossing write
     $display("resets: core reset at every phase of a crossing access");
-    for (int step = 0; step < 24; step++) begin
+    for (int step = 0; step < 40; step++) begin
       bit [11:0] address;
       address = REG_PROFILE_BASE + 32 * 9 + PROFILE_EARLY;
+      // traffic in flight, so that the reset also cuts cells, reads and frees
+      if (step % 2)
+        reg_write(REG_PROFILE_BASE + PROFILE_LIMIT, 20);
+      traffic_burst(circuits, 12, 8);
+      tick(30 + step * 3);
       ahb_address_seen = 0;
       fork
         ahb_access(1, address, 10'h3C5, 2, 1, r);
@@ -2780,7 +2868,7 @@ module cqm_tb;
           while (!ahb_address_seen)
             @(negedge hclk);
           tick(step);
-          core_reset(4);
+          reset_and_poll(4);
         end
       join
       if (!r.done)
@@ -2838,7 +2926,7 @@ module cqm_tb;
     reg_write(REG_IRQ_ENABLE, $urandom_range(15, 0));
     foreach (circuits[i])
       assign_profile(circuits[i], $urandom_range(PROFILES - 1, 0));
-    for (int phase = 0; phase < 6; phase++) begin
+    for (int phase = 0; phase < 16; phase++) begin
       int cells;
       cells = $urandom_range(250, 120);
       $display("random: phase %0d, %0d cells", phase, cells);
@@ -2850,11 +2938,11 @@ module cqm_tb;
       ci_beat_gap_percent = cells::chance(50) ? 0 : $urandom_range(30, 0);
       sched_gap_max = $urandom_range(12, 0);
       br_flip_percent = cells::chance(20) ? 2 : 0;
-      cqm_macro_faults::flip_bit7 = phase == 3;
+      cqm_macro_faults::flip_bit7 = phase % 5 == 3;
       random_cells(cells, circuits, cells::chance(50) ? 4 : 0, 12);
       random_dequeues(cells * $urandom_range(120, 60) / 100, circuits);
       wait_quiet();
-      if (phase == 3)
+      if (phase % 5 == 3)
         note_irq(IRQ_LINK);
       cqm_macro_faults::flip_bit7 = 0;
       full_rate();
@@ -2892,12 +2980,247 @@ module cqm_tb;
   endtask
 
   // ---------------------------------------------------------------------
-  // Directed cases for cases the frame rules leave open
+  // Model counterexamples, as tests/cases/model_counterexamples.rst gives them
+
+  localparam int MC_CIRCUIT = 5;
+  localparam int MC_PROFILE = 8;
+
+  task automatic mc_setup_after_reset();
+    set_profile(MC_PROFILE, 2, 1, 2);
+    assign_profile(MC_CIRCUIT, MC_PROFILE);
+  endtask
+
+  // MC5: purge of a queue that holds only its open frame
+  task automatic mc_purge_open_frame(input bit review_form);
+    int c;
+    int purged_before;
+    int mid_before;
+    c = MC_CIRCUIT;
+    if (review_form)
+      $display("cases: MC5, purge of a queue holding only its open frame, review form");
+    else
+      $display("cases: MC5, purge of a queue holding only its open frame");
+    if (review_form) begin
+      put_frame(c, 1);
+      wait_quiet();
+      drain(c);
+    end
+    purged_before = purged[MC_PROFILE];
+    mid_before = mid_discards[MC_PROFILE];
+    put_cell(c, 0);
+    put_cell(c, 0);
+    put_cell(c, 0);
+    wait_quiet();
+    expect_model(purged[MC_PROFILE] == purged_before + 2 && mid_discards[MC_PROFILE] == mid_before + 1 &&
+                 depth(c) == 0 && mode_of[c] == MODE_PURGED, "MC5 purge of B1 and B2");
+    check_context(c);
+    check_profile(MC_PROFILE);
+    put_cell(c, 1);
+    wait_quiet();
+    expect_model(mid_discards[MC_PROFILE] == mid_before + 2 && !in_frame[c] && free_count == CELLS, "MC5 end discarded");
+    check_free_cells();
+    put_frame(c, 1);
+    wait_quiet();
+    drain(c);
+    check_free_cells();
+  endtask
+
+  // MC7: purge after reset when a cell is short of buffer
+  task automatic mc_purge_short_cell();
+    int c;
+    int purged_before;
+    int mid_before;
+    c = MC_CIRCUIT;
+    $display("cases: MC7, purge after reset for a cell short of buffer");
+    purged_before = purged[MC_PROFILE];
+    mid_before = mid_discards[MC_PROFILE];
+    put_cell(c, 0);
+    put_cell(c, 0, 0, ERR_PAYLOAD_PARITY, 3);
+    wait_quiet();
+    expect_model(purged[MC_PROFILE] == purged_before + 1 && mid_discards[MC_PROFILE] == mid_before + 1 &&
+                 depth(c) == 0 && mode_of[c] == MODE_PURGED && irq_status[IRQ_CELL_IN], "MC7 purge of B1");
+    check_context(c);
+    put_cell(c, 1);
+    wait_quiet();
+    expect_model(mid_discards[MC_PROFILE] == mid_before + 2 && free_count == CELLS, "MC7 end discarded");
+    check_profile(MC_PROFILE);
+    check_status();
+  endtask
+
+  // MC10: a cell freed only after its last read beat, with the buffer full
+  task automatic mc_freed_cell_reused();
+    int profile;
+    longint requested;
+    profile = MC_PROFILE + 3;
+    $display("cases: MC10, a freed cell reused only after it is read");
+    set_profile(profile, 1023, 1023, 1023);
+    for (int c = 1; c <= 6; c++)
+      if (c <= 3 || c == 6)
+        assign_profile(c, profile);
+    expect_model(free_count == CELLS, "MC10 buffer empty before the fill");
+    for (int i = 0; i < 1023; i++) begin
+      put_frame(1, 1);
+      put_frame(2, 1);
+    end
+    put_frame(3, 1);
+    wait_quiet();
+    expect_model(free_count == 1, "MC10 one free cell left");
+    br_rsp_percent = 0;
+    requested = requests_taken;
+    deq(1);
+    while (requests_taken == requested)
+      tick();
+    requested = cycle;
+    repeat (5) put_frame(6, 1);
+    while (cycle < requested + 50)
+      tick();
+    br_rsp_percent = 100;
+    wait_quiet();
+    check_free_cells();
+    check_status();
+    put_frame(6, 1);
+    wait_quiet();
+    check_free_cells();
+    run_command_now(OP_FLUSH, 1);
+    run_command_now(OP_FLUSH, 2);
+    run_command_now(OP_FLUSH, 3);
+    run_command_now(OP_FLUSH, 6);
+    check_profile(profile);
+    check_free_cells();
+  endtask
+
+  task automatic model_counterexamples();
+    int c;
+    c = MC_CIRCUIT;
+
+    // MC5 and MC7 right after initialization
+    mc_setup_after_reset();
+    mc_purge_open_frame(0);
+    mc_purge_open_frame(1);
+    core_reset();
+    full_rate();
+    mc_setup_after_reset();
+    mc_purge_short_cell();
+
+    // MC1: an enqueue and a dequeue of an empty circuit, 1 to 4 cycles apart
+    for (int k = 1; k <= 4; k++) begin
+      $display("cases: MC1, enqueue and dequeue at offset %0d, both orders", k);
+      clean_circuit(c);
+      hold_last_beat(c, 1);
+      race(c, k, 0);
+      expect_model(depth(c) == 0, "MC1 cell sent by the later dequeue");
+      check_context(c);
+      hold_last_beat(c, 1);
+      race(c, 0, k);
+      expect_model(depth(c) == 1, "MC1 cell queued after the dequeue found the queue empty");
+      check_context(c);
+      drain(c);
+    end
+
+    // MC2 and MC3: flush of an open frame 1 to 4 cycles after a dequeue
+    $display("cases: MC2 and MC3, flush swept across a dequeue of an open frame");
+    race_commands(OP_FLUSH, 1, c);
+    check_profile(MC_PROFILE);
+    clean_circuit(c);
+
+    // MC2, review form: A (0), B (0), C (1), then D or a context read
+    set_profile(MC_PROFILE + 1, 4, 4, 4);
+    assign_profile(c, MC_PROFILE + 1);
+    for (int k = 1; k <= 4; k++) begin
+      $display("cases: MC2 review form, enqueue at offset %0d after the dequeue", k);
+      clean_circuit(c);
+      put_frame(c, 3);
+      wait_quiet();
+      hold_last_beat(c, 0);
+      race(c, 0, k);
+      expect_model(depth(c) == 3 && queue_of[c][2].eof == 0, "MC2 queue B, C, D");
+      check_context(c);
+      drain(c);
+    end
+    $display("cases: MC2 review form, context read swept across the dequeue");
+    race_commands(OP_READ, 2, c);
+    clean_circuit(c);
+    assign_profile(c, MC_PROFILE);
+
+    // MC4: dequeue 1 to 4 cycles after the enqueue that links its second cell
+    for (int k = 1; k <= 4; k++) begin
+      $display("cases: MC4, dequeue at offset %0d after the second cell's enqueue", k);
+      clean_circuit(c);
+      put_cell(c, 0);
+      wait_quiet();
+      hold_last_beat(c, 0);
+      race(c, k, 0);
+      expect_model(depth(c) == 1, "MC4 B left queued");
+      check_context(c);
+      drain(c);
+    end
+
+    // MC6: head end-of-frame bit across a frame boundary
+    for (int k = 1; k <= 4; k++) begin
+      for (int form = 0; form < 2; form++) begin
+        $display("cases: MC6 form %0d, enqueue at offset %0d after a dequeue across a frame boundary", form, k);
+        clean_circuit(c);
+        put_cell(c, form ? 1 : 0);
+        put_cell(c, form ? 0 : 1);
+        wait_quiet();
+        hold_last_beat(c, 0);
+        race(c, 0, k);
+        expect_model(depth(c) == 2 && queue_of[c][0].eof == !form, "MC6 head end-of-frame bit");
+        check_context(c);
+        drain(c);
+      end
+    end
+
+    // MC8: OAM cell inside an open frame
+    $display("cases: MC8, OAM cell inside an open frame");
+    clean_circuit(c);
+    begin
+      int purged_before;
+      purged_before = purged[MC_PROFILE];
+      put_cell(c, 0);
+      put_cell(c, 4);
+      put_cell(c, 0);
+      put_cell(c, 1);
+      wait_quiet();
+      expect_model(purged[MC_PROFILE] == purged_before && depth(c) == 3 && !in_frame[c], "MC8 fall-back keeps B3");
+      check_context(c);
+      check_profile(MC_PROFILE);
+      drain(c);
+    end
+
+    // MC9: OAM cell between frames
+    $display("cases: MC9, OAM cell between frames");
+    clean_circuit(c);
+    set_profile(MC_PROFILE + 2, 3, 3, 3);
+    assign_profile(c, MC_PROFILE + 2);
+    begin
+      int purged_before;
+      purged_before = purged[MC_PROFILE + 2];
+      put_cell(c, 1);
+      put_cell(c, 4);
+      put_cell(c, 0);
+      put_cell(c, 0);
+      wait_quiet();
+      expect_model(purged[MC_PROFILE + 2] == purged_before + 1 && depth(c) == 2 && queue_of[c][1].oam,
+                   "MC9 purge of B1 only");
+      check_context(c);
+      put_cell(c, 1);
+      wait_quiet();
+      check_profile(MC_PROFILE + 2);
+      drain(c);
+    end
+    clean_circuit(c);
+    mc_freed_cell_reused();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Further cases on frame rules that the interface leaves to the last-frame tail
 
   task automatic test_counterexamples();
     int c;
     core_reset();
     full_rate();
+    model_counterexamples();
     set_profile(1, 2, 2, 3);
     set_profile(2, 20, 20, 3);
 
@@ -3020,9 +3343,9 @@ module cqm_tb;
     init_end_edge = 0;
     processed_to = 0;
     last_ingress_entry = 0;
-    ci_valid = 0;
-    ci_first = 0;
-    ci_data = 0;
+    ci_valid_d = 0;
+    ci_first_d = 0;
+    ci_data_d = 0;
     ci_active = 0;
     ci_beat = 0;
     ci_wait = 0;
@@ -3032,26 +3355,26 @@ module cqm_tb;
     ci_dropping = 0;
     ci_beats_taken = 0;
     auto_next = 0;
-    bw_ready = 0;
+    bw_ready_d = 0;
     bw_hold_last = 0;
     bw_release_edge = -1;
     bw_expect_beat = 0;
     bw_cell_end = 0;
     bw_was_waiting = 0;
     bw_holding_last = 0;
-    br_req_ready = 0;
-    br_rsp_valid = 0;
-    br_rsp_data = 0;
+    br_req_ready_d = 0;
+    br_rsp_valid_d = 0;
+    br_rsp_data_d = 0;
     rsp_took_last = 0;
     req_pending = 0;
     req_waiting = 0;
     requests_raised = 0;
     requests_taken = 0;
-    co_ready = 0;
+    co_ready_d = 0;
     co_beat = 0;
     co_was_waiting = 0;
-    sch_deq_valid = 0;
-    sch_deq_circuit = 0;
+    sch_deq_valid_d = 0;
+    sch_deq_circuit_d = 0;
     sched_enable = 1;
     sched_auto = 0;
     sched_auto_next = 0;
@@ -3068,12 +3391,12 @@ module cqm_tb;
     read_delay_pairs = 0;
     enq_pulses = 0;
     sent_results = 0;
-    hsel = 0;
-    haddr = 0;
-    htrans = 0;
-    hwrite = 0;
-    hsize = 2;
-    hwdata = 0;
+    hsel_d = 0;
+    haddr_d = 0;
+    htrans_d = 0;
+    hwrite_d = 0;
+    hsize_d = 2;
+    hwdata_d = 0;
     ahb_a_valid = 0;
     ahb_d_valid = 0;
     ahb_last_ready = 1;
@@ -3097,10 +3420,8 @@ module cqm_tb;
     case (test_name)
       "workload": watchdog_ns = 200_000;
       "discard": watchdog_ns = 1_000_000;
-      "races": watchdog_ns = 2_000_000;
-      "registers": watchdog_ns = 2_000_000;
-      "resets": watchdog_ns = 2_000_000;
-      default: watchdog_ns = 1_500_000;
+      "random": watchdog_ns = 3_000_000;
+      default: watchdog_ns = 2_000_000;
     endcase
     fork
       begin
@@ -3127,7 +3448,10 @@ module cqm_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();
-    $display("test %s done at %0t ns, %0d edges", test_name, $realtime, cycle);
+    if (test_name != "workload" && core_state == CORE_READY)
+      for (int p = 0; p < PROFILES; p++)
+        check_profile(p);
+    $display("test %s done at %.0f ns, %0d edges", test_name, $realtime, cycle);
     finish_bench();
   end
 
