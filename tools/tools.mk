@@ -24,3 +24,7 @@ EQUIV_BUDGET_S := 1200
 # Name the equivalence target after its tool too
 .PHONY: eqcheck
 eqcheck: equiv
+
+# Simulator, four-state, on a fixed number of threads
+SIM_THREADS := 4
+SIM := tools/sim.sh --threads $(SIM_THREADS)
