@@ -195,3 +195,16 @@ $(REPORTS)/layout.png: $(RESULTS)/3_place_gp.def flow/layout_image.tcl
 	TECH_LEF=$(PLATFORM)/lef/sky130_fd_sc_hd.tlef SC_LEF=$(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
 	ADDITIONAL_LEFS="$(wildcard $(PLATFORM)/macros/*.lef)" LAYOUT_IMAGE_DEF=$< LAYOUT_IMAGE=$@ \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/layout_image.tcl > $(LOGS)/image.log 2>&1
+
+.PHONY: scan-shift reset-xcheck
+
+# Scan shift through every chain of the placed netlist
+scan-shift: $(RESULTS)/3_place_gp.def
+	$(call progress,scan shift through every chain)
+	$(PYTHON) scripts/scan_shift.py --sim "$(SIM)" --netlist $(RESULTS)/3_place_gp.v \
+		--chains $(REPORTS)/scan_chains.txt --work $(BUILD)/scan_shift
+
+# Four-state run of the RTL through reset
+reset-xcheck:
+	$(call progress,four-state run of the RTL through reset)
+	$(PYTHON) scripts/reset_xcheck.py --sim "$(SIM)" --design design.json --work $(BUILD)/reset_xcheck

@@ -323,7 +323,7 @@ foreach order $chains {
       $lockup setPlacementStatus PLACED
       [$lockup findITerm D] connect $previous
       [$lockup findITerm GATE_N] connect [[$launch findITerm CLK] getNet]
-      set previous [output_net [$lockup findITerm Q] "scan_lockup_$chain"]
+      set previous [output_net [$lockup findITerm Q] "scan_lockup_${chain}_out"]
       puts $report "$chain $position lockup [$lockup getName]"
       set clock $inst_clock
     }
@@ -369,7 +369,7 @@ proc buffer_groups {items limit master prefix} {
   set index 0
   foreach group [split_by_location $items $sizes] {
     set buffer [odb::dbInst_create $block $master "${prefix}_$index"]
-    set net [odb::dbNet_create $block "${prefix}_$index"]
+    set net [odb::dbNet_create $block "${prefix}_${index}_out"]
     [$buffer findITerm X] connect $net
     set xs [lmap item $group {lindex $item 0}]
     set ys [lmap item $group {lindex $item 1}]
