@@ -12,6 +12,7 @@ module cqm_tb;
   localparam int UNWRITTEN_WAIT = 6;
   localparam int MAX_ERRORS = 8;
   localparam int INIT_CYCLES = 512;
+  localparam int READY_WINDOW_HCLK = 3;
 
 
   // Ports
@@ -268,6 +269,8 @@ module cqm_tb;
   longint release_edge;
   longint init_end_edge;
   realtime core_ready_time;
+  int poll_count;
+  int early_okay_count;
   realtime reset_fall_time;
   int init_cycles_seen;
 
@@ -1227,8 +1230,11 @@ module cqm_tb;
       fail($sformatf("ERROR response to 0x%03h did not take two cycles", ahb_d.address));
     if (resp === 1'b0 && ahb_last_resp && !ahb_last_ready)
       fail($sformatf("transfer to 0x%03h ended OKAY after a first ERROR cycle", ahb_d.address));
+    // An access started within three hclk cycles before initialization
+    // ended may be answered either way; one answered OKAY is checked whole
+    // by the test that made it
     if (resp === 1'b0 && ahb_d.size == 2 && bench_live) begin
-      if (!r.core_was_ready && !(core_state == CORE_READY && r.address_time >= core_ready_time))
+      if (!r.core_was_ready && !(core_state == CORE_READY && r.address_time >= core_ready_time - READY_WINDOW_HCLK * hclk_period_ns))
         fail($sformatf("access to 0x%03h started at %.1f ns while the core was not ready (ready at %.1f ns) and ended OKAY",
                        ahb_d.address, r.address_time, core_ready_time));
       else if (reset_fall_time > r.address_time && r.end_time - reset_fall_time > 4 * hclk_period_ns)
@@ -1735,22 +1741,31 @@ module cqm_tb;
     wait_quiet();
   endtask
 
-  // Core reset with a cell, a dequeue and AHB reads waiting, so that each
+  // Core reset with a cell, a dequeue and AHB accesses waiting, so that each
   // is taken in the first cycle after initialization
-  task automatic reset_with_first_accesses(input int circuit, input int cycles);
+  task automatic reset_with_first_accesses(input int circuit, input int cycles, input bit poll_writes = 0);
     ci_q.delete();
     while (sched_q.size() > (sch_deq_valid_d ? 1 : 0))
       void'(sched_q.pop_back());
     put_cell(circuit, 1);
     deq(circuit);
-    reset_and_poll(cycles);
+    reset_and_poll(cycles, poll_writes);
     wait_quiet();
   endtask
 
-  // Core reset while AHB reads poll the block until one is answered OKAY
-  task automatic reset_and_poll(input int cycles);
+  // Core reset while AHB accesses poll the block until one is answered OKAY.
+  // Reads of INFO must return it whole; writes all carry one value to a
+  // threshold that the reset cleared, so the first write answered OKAY must
+  // leave that value whichever of the earlier ones took effect.
+  task automatic reset_and_poll(input int cycles, input bit poll_writes = 0);
     ahb_result_t ra;
     longint okay_edge;
+    realtime okay_time;
+    bit [11:0] address;
+    bit [31:0] value;
+    address = poll_writes ? REG_PROFILE_BASE + 32 * 20 + PROFILE_EARLY_CLP1 : REG_INFO;
+    value = 10'h2B1 ^ (poll_count % 64);
+    poll_count++;
     okay_edge = -1;
     fork
       core_reset(cycles);
@@ -1758,15 +1773,32 @@ module cqm_tb;
         while (core_state == CORE_READY)
           tick();
         while (okay_edge < 0) begin
-          ahb_access(0, REG_INFO, 0, 2, 1, ra);
-          if (!ra.resp && core_state == CORE_READY)
+          ahb_access(poll_writes, address, value, 2, 1, ra);
+          if (!ra.resp && core_state == CORE_READY) begin
             okay_edge = ra.address_cycle;
+            okay_time = ra.address_time;
+            if (ra.address_time < core_ready_time)
+              early_okay_count++;
+            if (poll_writes) begin
+              event_t ev;
+              ev = blank_event(EV_REG, write_effect_edge(ra));
+              ev.address = address;
+              ev.value = value;
+              add_event(ev);
+            end else if (ra.rdata != (PROFILES | (CELLS << 8))) begin
+              fail($sformatf("read of INFO started %.1f ns after initialization ended was answered OKAY with %h",
+                             ra.address_time - core_ready_time, ra.rdata));
+            end
+          end
         end
       end
     join
-    $display("resets: first AHB access answered OKAY started %0d edges after initialization ended", okay_edge - init_end_edge);
+    $display("resets: first AHB %s answered OKAY started %.1f ns after initialization ended",
+             poll_writes ? "write" : "read", okay_time - core_ready_time);
     if (okay_edge - init_end_edge > 10)
       fail($sformatf("first AHB access answered OKAY started %0d edges after initialization ended", okay_edge - init_end_edge));
+    if (poll_writes)
+      check_register(address);
   endtask
 
   // ---------------------------------------------------------------------
@@ -2756,7 +2788,7 @@ module cqm_tb;
     $display("resets: core reset in mid-traffic");
     traffic_burst(circuits, 200, 150);
     tick(700);
-    reset_with_first_accesses(circuits[0], 8);
+    reset_with_first_accesses(circuits[0], 8, 1);
     for (int a = 0; a < 12'h180; a += 4)
       check_register(a);
     // after a core reset the first cell and command were taken in the first cycle
@@ -2868,7 +2900,7 @@ module cqm_tb;
           while (!ahb_address_seen)
             @(negedge hclk);
           tick(step);
-          reset_and_poll(4);
+          reset_and_poll(4, step % 4 >= 2);
         end
       join
       if (!r.done)
@@ -2896,6 +2928,8 @@ module cqm_tb;
     wait_quiet();
     check_circuits(circuits);
     check_status();
+    $display("resets: %0d of %0d polls had their first OKAY access start before initialization ended", early_okay_count,
+             poll_count);
   endtask
 
   // ---------------------------------------------------------------------
@@ -3339,6 +3373,8 @@ module cqm_tb;
     core_state = CORE_RESET;
     core_ready_time = 1.0e18;
     reset_fall_time = 0;
+    poll_count = 0;
+    early_okay_count = 0;
     release_edge = 0;
     init_end_edge = 0;
     processed_to = 0;
