@@ -69,8 +69,8 @@ that covers it, with the testbench's runs in code font.
        west and east core edges. The spine takes what the outline leaves and
        is derived by the floorplan script, which fails if the row does not
        fit.
-     - Floorplan script check, which must be seen to fail once on a
-       too-small outline. Placed timing.
+     - Floorplan script check, seen to fail on the too-small outline of
+       ``tests/cases/floorplan_too_small.v``. Placed timing of run 03.
    * - 6
      - An AHB reset clears the held address and data while the core, which has
        seen the request, may still read them. A freshly reset AHB side starts
