@@ -58,3 +58,5 @@ The records below give the cause and fix of each run that decided something.
   register read tree.
 - ``02_scan_enable_budget.rst``: the scan-enable budget in the flow's
   constraints, and the context pipeline's decision stage.
+- ``03_ci_checks.rst``: the CI checks from a clean checkout, with excerpts of
+  the sign-off command's reports.
