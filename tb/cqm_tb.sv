@@ -333,6 +333,7 @@ module cqm_tb;
   read_t obs_reads[$];
   read_t exp_reads[$];
   cell_data_t hub_masks[$];
+  longint last_read_done_edge;
 
   // cell out
   int co_ready_percent;
@@ -1087,6 +1088,7 @@ module cqm_tb;
         ev = blank_event(EV_BR_DONE, edge_next);
         ev.buffer = hub_reads[0].buffer;
         add_event(ev);
+        last_read_done_edge = edge_next;
       end
     end
     rsp_took_last = took;
@@ -2641,6 +2643,8 @@ module cqm_tb;
     $display("registers: interrupts and their enables");
     test_interrupts(c);
 
+    test_profile_banks();
+
     // review finding 12 and cells that find no free buffer cell
     test_full_buffer();
   endtask
@@ -2707,6 +2711,72 @@ module cqm_tb;
     check_status();
   endtask
 
+  // Every profile's counters against writes to its other registers, made
+  // while cells of all profiles are discarded at frame start
+  task automatic test_profile_banks();
+    int circuits[$];
+    int writes;
+    $display("registers: profile counters against register writes and other profiles' discards");
+    for (int p = 0; p < PROFILES; p++) begin
+      circuits.push_back(600 + 7 * p);
+      set_profile(p, 1023, 1023, 2);
+      assign_profile(circuits[p], p);
+    end
+
+    // give every profile a queued cell, a purge and some mid-frame discards
+    for (int p = 0; p < PROFILES; p++) begin
+      put_frame(circuits[p], 1);
+      put_frame(circuits[p], 3 + p % 4);
+    end
+    wait_quiet();
+    for (int p = 0; p < PROFILES; p++)
+      reg_write(REG_PROFILE_BASE + 32 * p + PROFILE_LIMIT, 0);
+
+    // and a different number of discards at frame start
+    for (int p = 0; p < PROFILES; p++)
+      for (int i = 0; i <= p % 5; i++)
+        put_cell(circuits[p], i % 3 == 2 ? 6 : 1);
+    wait_quiet();
+    for (int p = 0; p < PROFILES; p++)
+      check_profile(p);
+
+    // write each profile's thresholds and clear its other counters while
+    // cells of every profile are discarded; a limit of 0 decides each cell
+    // whatever the thresholds are
+    auto_circuits = circuits;
+    auto_next = 0;
+    ci_auto = 1;
+    writes = 0;
+    for (int round = 0; round < 24; round++) begin
+      for (int p = 0; p < PROFILES; p++) begin
+        bit [11:0] base;
+        base = REG_PROFILE_BASE + 32 * p;
+        case (round % 6)
+          0: reg_write(base + PROFILE_EARLY, (p * 41 + round * 7) & 10'h3FF);
+          1: reg_write(base + PROFILE_EARLY_CLP1, (p * 29 + round * 13) & 10'h3FF);
+          2: reg_write(base + PROFILE_LIMIT, 0);
+          3: reg_write(base + PROFILE_MID, 0);
+          4: reg_write(base + PROFILE_OCCUPANCY, 32'h0000_0FFF, 0);
+          default: reg_write(base + PROFILE_PURGED, 0);
+        endcase
+        writes++;
+      end
+    end
+    ci_auto = 0;
+    wait_quiet();
+    $display("registers: %0d profile register writes during discards", writes);
+    for (int p = 0; p < PROFILES; p++)
+      check_profile(p);
+
+    // clear every other START_DISCARDS, then empty the queues
+    for (int p = 0; p < PROFILES; p += 2)
+      reg_write(REG_PROFILE_BASE + 32 * p + PROFILE_START, 0);
+    foreach (circuits[i])
+      run_command_now(OP_FLUSH, circuits[i]);
+    for (int p = 0; p < PROFILES; p++)
+      check_profile(p);
+  endtask
+
   task automatic test_full_buffer();
     int circuits[3];
     int c;
@@ -2748,6 +2818,28 @@ module cqm_tb;
     check_free_cells();
     check_profile(6);
     check_status();
+
+    // The last free cell goes to a cell whose last beat the hub holds on
+    // bw_; the next cell finds none and completes on ci_ first, so it must
+    // still be decided after the held one. A third cell in between moves the
+    // pair to the other staging slot.
+    for (int round = 0; round < 2; round++) begin
+      $display("registers: a cell without a free buffer cell behind a cell held on bw_, round %0d", round);
+      expect_model(free_count == 1, "one free buffer cell");
+      hold_last_beat(circuits[0], 1);
+      put_cell(circuits[2], 1);
+      while (ci_active || ci_q.size() != 0)
+        tick();
+      tick(4);
+      bw_release_edge = cycle + 2;
+      tick(4);
+      bw_hold_last = 0;
+      wait_quiet();
+      put_frame(circuits[0], 1);
+      wait_quiet();
+      check_status();
+    end
+    check_profile(6);
     repeat (60) deq(circuits[0]);
     repeat (60) deq(circuits[1]);
     wait_quiet();
@@ -2772,14 +2864,84 @@ module cqm_tb;
     reg_write(REG_IRQ_ENABLE, 4'hF);
   endtask
 
+  // Core reset a few edges after egress took the last beat of a cell, then
+  // the whole buffer filled and one cell more, which must find no free cell.
+  // In test mode rst_n acts directly, so a pulse between two clock edges
+  // must reset the block as fully as a long one.
+  task automatic reset_after_return(input int c, input int offset, input bit short_pulse);
+    set_profile(1, 1023, 1023, 1023);
+    assign_profile(c, 1);
+    put_frame(c, 1);
+    wait_quiet();
+    last_read_done_edge = -1;
+    deq(c);
+    while (last_read_done_edge < 0)
+      tick();
+    while (cycle < last_read_done_edge + offset - 1)
+      tick();
+    if (short_pulse) begin
+      int guard;
+      $display("resets: core reset %0d edges after the last read beat of a dequeued cell, in test mode and shorter than a cycle",
+               offset);
+      test_mode = 1;
+      @(posedge clk);
+      #2;
+      rst_n = 0;
+      #(period_ns * 0.7);
+      rst_n = 1;
+      tick(3);
+      test_mode = 0;
+      guard = 0;
+      while (core_state != CORE_READY && guard <= 3 * INIT_CYCLES) begin
+        tick();
+        guard++;
+      end
+      if (core_state != CORE_READY)
+        fail("the core did not finish initialization after a short reset in test mode");
+    end else begin
+      $display("resets: core reset %0d edges after the last read beat of a dequeued cell", offset);
+      core_reset(3);
+    end
+
+    set_profile(1, 1023, 1023, 1023);
+    for (int i = 0; i < 3; i++)
+      assign_profile(c + i, 1);
+    for (int i = 0; i < 1023; i++) begin
+      put_frame(c, 1);
+      put_frame(c + 1, 1);
+    end
+    repeat (3) put_frame(c + 2, 1);
+    wait_quiet();
+    expect_model(free_count == 0 && depth(c + 2) == 2, "whole buffer queued, the next cell discarded");
+    check_free_cells();
+    check_profile(1);
+    check_status();
+    for (int i = 0; i < 3; i++)
+      run_command_now(OP_FLUSH, c + i);
+    check_free_cells();
+  endtask
+
   task automatic test_resets();
     int circuits[$];
     bit [31:0] value;
     ahb_result_t r;
     realtime release_time;
+    int normal_init;
     for (int i = 0; i < 10; i++)
       circuits.push_back(i * 101 % CIRCUITS);
     core_reset();
+    normal_init = init_cycles_seen;
+
+    // test mode takes rst_n without the release synchronizer
+    $display("resets: core reset in test mode");
+    test_mode = 1;
+    core_reset();
+    if (init_cycles_seen != normal_init - 2)
+      fail($sformatf("initialization took %0d edges after rst_n rose in test mode and %0d outside it, 2 fewer expected",
+                     init_cycles_seen, normal_init));
+    tick(2);
+    test_mode = 0;
+    tick(2);
     full_rate();
     program_profiles();
     wait_quiet();
@@ -2930,6 +3092,11 @@ module cqm_tb;
     check_status();
     $display("resets: %0d of %0d polls had their first OKAY access start before initialization ended", early_okay_count,
              poll_count);
+
+    // a cell returned by egress just before a core reset
+    for (int short_pulse = 0; short_pulse < 2; short_pulse++)
+      for (int offset = 0; offset < 4; offset++)
+        reset_after_return(300, offset, short_pulse);
   endtask
 
   // ---------------------------------------------------------------------
@@ -3406,6 +3573,7 @@ module cqm_tb;
     req_waiting = 0;
     requests_raised = 0;
     requests_taken = 0;
+    last_read_done_edge = -1;
     co_ready_d = 0;
     co_beat = 0;
     co_was_waiting = 0;
@@ -3457,6 +3625,7 @@ module cqm_tb;
       "workload": watchdog_ns = 200_000;
       "discard": watchdog_ns = 1_000_000;
       "random": watchdog_ns = 3_000_000;
+      "resets": watchdog_ns = 4_000_000;
       default: watchdog_ns = 2_000_000;
     endcase
     fork
