@@ -196,6 +196,99 @@ $(REPORTS)/layout.png: $(RESULTS)/3_place_gp.def flow/layout_image.tcl
 	ADDITIONAL_LEFS="$(wildcard $(PLATFORM)/macros/*.lef)" LAYOUT_IMAGE_DEF=$< LAYOUT_IMAGE=$@ \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/layout_image.tcl > $(LOGS)/image.log 2>&1
 
+# ----------------------------------------------------------------------------
+# Timing repair, clock tree, routing and the final layout
+
+.PHONY: cts route final final-image
+
+# Files that every stage after placement reads
+ROUTE_CONFIG := $(FLOW_CONFIG) flow/route.mk
+
+# Hook variables of each stage, by name
+REPAIR_HOOKS := %RESIZE_TCL %DETAIL_PLACE_TCL PLATFORM_TCL
+CTS_HOOKS := %CTS_TCL PLATFORM_TCL
+GLOBAL_ROUTE_HOOKS := %GLOBAL_ROUTE_TCL PLATFORM_TCL
+DETAIL_ROUTE_HOOKS := %DETAIL_ROUTE_TCL %FILLCELL_TCL PLATFORM_TCL
+FINAL_HOOKS := %DENSITY_FILL_TCL %FINAL_REPORT_TCL PLATFORM_TCL
+
+# Repair after placement: resizing and detailed placement
+$(STAMPS)/3_repair: $(RESULTS)/3_place_gp.def FORCE
+	$(call stamp,$(RESULTS)/3_3_place_gp.odb $(RESULTS)/2_floorplan.sdc $(ROUTE_CONFIG) $(call stage_files,$(REPAIR_HOOKS)))
+
+$(RESULTS)/3_place.odb: $(STAMPS)/3_repair
+	$(call progress,flow: repair and detailed placement)
+	rm -f $(RESULTS)/3_4_* $(RESULTS)/3_5_* $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Clock trees, then repair with the port budgets taken from the tree
+cts: $(RESULTS)/4_cts.odb
+
+$(STAMPS)/4_cts: $(RESULTS)/3_place.odb FORCE
+	$(call stamp,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc constraints/$(TOP).sdc $(ROUTE_CONFIG) $(call stage_files,$(CTS_HOOKS)))
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/4_cts
+	$(call progress,flow: clock trees and repair)
+	rm -f $(RESULTS)/4_*
+	$(ORFS) do-4_1_cts do-4_cts
+
+# Global routing, repair on its parasitics and antenna diodes
+$(STAMPS)/5_global_route: $(RESULTS)/4_cts.odb FORCE
+	$(call stamp,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(ROUTE_CONFIG) $(call stage_files,$(GLOBAL_ROUTE_HOOKS)))
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/5_global_route
+	$(call progress,flow: global routing)
+	rm -f $(RESULTS)/5_* $(RESULTS)/route.guide
+	$(ORFS) do-5_1_grt
+
+# Detailed routing and filler cells
+route: $(RESULTS)/5_route.odb
+
+$(STAMPS)/5_detail_route: $(RESULTS)/5_1_grt.odb FORCE
+	$(call stamp,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(ROUTE_CONFIG) $(call stage_files,$(DETAIL_ROUTE_HOOKS)))
+
+$(RESULTS)/5_route.odb: $(STAMPS)/5_detail_route
+	$(call progress,flow: detailed routing)
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Layout technology for the GDS
+# The stock technology leaves fill out of its layer map, which would stream it
+# to layers of no meaning, so each metal's fill is mapped to its fill datatype.
+# Placement blockages are left out of the stream for the same reason.
+FILL_LAYERS := 'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28';
+GDS_TECH := $(FLOW)/objects/$(TOP)_gds.lyt
+
+$(GDS_TECH): $(PLATFORM)/inputs.sha256 Makefile
+	@mkdir -p $(@D)
+	sed -e "s|<layer-map>layer_map('areaid|<layer-map>layer_map($(FILL_LAYERS)'areaid|" \
+		-e "s|<produce-placement-blockages>true<|<produce-placement-blockages>false<|" $(PLATFORM)/sky130hd.lyt > $@
+	@grep -q "met5.FILL : 59/28" $@ && grep -q "<produce-placement-blockages>false<" $@
+
+# Fill, final report, GDS and the files that sign-off reads
+final: $(RESULTS)/final.gds
+
+$(STAMPS)/6_final: $(RESULTS)/5_route.odb $(GDS_TECH) FORCE
+	$(call stamp,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(GDS_TECH) $(ROUTE_CONFIG) flow/gds_pins.py $(call stage_files,$(FINAL_HOOKS)))
+
+$(RESULTS)/final.gds: $(STAMPS)/6_final
+	$(call progress,flow: fill and final report)
+	rm -f $(RESULTS)/6_* $(RESULTS)/final.*
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call progress,flow: GDS)
+	$(ORFS) do-gds KLAYOUT_TECH_FILE=$(CURDIR)/$(GDS_TECH)
+	cp $(RESULTS)/6_final.def $(RESULTS)/final.def
+	klayout -zz -r flow/gds_pins.py -rd source=$(RESULTS)/6_final.gds -rd target=$@ | tee $(LOGS)/6_gds_pins.log
+	@test -s $(RESULTS)/final.def && test -s $@
+
+# Picture of the final layout, drawn like the placed one
+final-image: $(REPORTS)/final.png
+
+$(REPORTS)/final.png: $(RESULTS)/final.gds flow/layout_image.tcl
+	$(call progress,drawing the final layout)
+	TECH_LEF=$(PLATFORM)/lef/sky130_fd_sc_hd.tlef SC_LEF=$(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
+	ADDITIONAL_LEFS="$(wildcard $(PLATFORM)/macros/*.lef)" LAYOUT_IMAGE_DEF=$(RESULTS)/final.def LAYOUT_IMAGE=$@ \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/layout_image.tcl > $(LOGS)/final_image.log 2>&1
+
 .PHONY: scan-shift reset-xcheck
 
 # Scan shift through every chain of the placed netlist

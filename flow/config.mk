@@ -31,3 +31,6 @@ export WRITE_ODB_AND_SDC_EACH_STAGE = 1
 
 # Floorplan, macros, pins, power grid, placement and scan
 include $(DESIGN_HOME)/flow/layout.mk
+
+# Timing repair, clock tree, routing and the final layout
+include $(DESIGN_HOME)/flow/route.mk
