@@ -147,8 +147,12 @@ if {$cqm_mode ne "shift"} {
     set_max_delay 12.195 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
     # Crossing from the AHB side, bounded as above.
     set_max_delay 12.195 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+}
+if {$cqm_mode eq "func"} {
     # Hold has no meaning between asynchronous clocks; the synchronizers take metastability.
     set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
     # Hold between asynchronous clocks, as above.
     set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 }
+# The flow keeps hold between the clocks, because shift times them together
+# from one tester edge, and its hold repair then covers those paths too.
