@@ -1,16 +1,19 @@
 # Layout settings from timing repair to the final layout
 
 # The flow reads one configuration for every stage, so these settings reach
-# the earlier stages too. None of them changes synthesis, floorplan or
-# placement: setup margins and the global routing layer adjustments are
-# therefore set in the hooks, not here.
+# the earlier stages too. None of them changes synthesis, floorplan or global
+# placement. The global routing layer adjustments, which the placer would read
+# as cell inflation, are therefore set in the hook before global routing.
 
 # Repair after placement
 export PRE_RESIZE_TCL = $(LAYOUT_DIR)/port_buffers.tcl
 
 # Clock tree
-# The clock buffers come from the platform's tree-only list. Timing repair is
-# left to the hook after the tree, which first times the ports against it.
+# The tree takes the two strongest clock buffers of the platform's tree-only
+# list. With the weaker ones as well, the clk registers on port paths spread
+# by 0.5 ns around their mean at sign-off, the most that is allowed. Timing
+# repair is left to the hook after the tree, which first times the ports
+# against it.
 export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(LAYOUT_DIR)/cts.tcl
