@@ -67,7 +67,7 @@ on. Sign-off read the committed constraints. Hold repair after the tree took
 Run     Setup   Hold     Hold shift  Port skew   Clock     Hold       Router  Fails
         (ns)    (ns)     (ns)        (ns)        skew (ns) cells      DRC
 ======  ======  =======  ==========  ==========  ========  =========  ======  ============
-07      1.327   0.092    -1.392      0.329       0.646     59 + 307   0       slack, ports
+07      1.327   0.092    -1.392      0.329       0.646     59 + 307   0       slack, electrical
 08      1.199   0.096    -1.444      0.495       0.756     89 + 718   0       slack
 09      1.213   0.066    -1.428      0.504       0.769     89 + 401   0       slack, clocks
 10      1.271   0.090    -1.132      0.272       0.493     61 + 143   0       slack
