@@ -83,7 +83,14 @@ with the macros) in every run.
 Not checked
 -----------
 
-Only slack, clocks, electrical, placement, routing and antennas were run. DRC
-and LVS of the GDS, equivalence of the routed netlist, the power grid and IR
+A separate DRC run of the sign-off command on run 11's GDS passed in 38
+minutes::
+
+    PASS  drc          3 of 3 items passed, 2303 s
+            note: black boxes, not checked inside: sky130_sram_1kbyte_1rw1r_8x1024_8, sky130_sram_2kbyte_1rw1r_32x512_8 (the kit's)
+            note: density was not checked
+
+Beyond that, only slack, clocks, electrical, placement, routing and antennas
+were run. LVS of the GDS, equivalence of the routed netlist, the power grid and IR
 drop at sign-off, and crossings were not run on these layouts. Every SRAM
 figure rests on the typical-only view and is an estimate.
