@@ -63,16 +63,16 @@ on. Sign-off read the committed constraints. Hold repair after the tree took
     PASS  slack        48 of 48 items passed
     SIGNOFF PARTIAL cqm (not signed off): 6 passed
 
-======  ======  =======  ==========  ==========  ========  =========  ======  ============
-Run     Setup   Hold     Hold shift  Port skew   Clock     Hold       Router  Fails
-        (ns)    (ns)     (ns)        (ns)        skew (ns) cells      DRC
-======  ======  =======  ==========  ==========  ========  =========  ======  ============
-07      1.327   0.092    -1.392      0.329       0.646     59 + 307   0       slack, electrical
-08      1.199   0.096    -1.444      0.495       0.756     89 + 718   0       slack
-09      1.213   0.066    -1.428      0.504       0.769     89 + 401   0       slack, clocks
-10      1.271   0.090    -1.132      0.272       0.493     61 + 143   0       slack
-11      1.071   0.086    0.347       0.276       0.497     128 + 153  0       none
-======  ======  =======  ==========  ==========  ========  =========  ======  ============
+======  ======  =======  ==========  ==========  ==========  =========  ======  =================
+Run     Setup   Hold     Hold shift  Port skew   Clock skew  Hold       Router  Fails
+        (ns)    (ns)     (ns)        (ns)        (ns)        cells      DRC
+======  ======  =======  ==========  ==========  ==========  =========  ======  =================
+07      1.327   0.092    -1.392      0.329       0.646       59 + 307   0       slack, electrical
+08      1.199   0.096    -1.444      0.495       0.756       89 + 718   0       slack
+09      1.213   0.066    -1.428      0.504       0.769       89 + 401   0       slack, clocks
+10      1.271   0.090    -1.132      0.272       0.493       61 + 143   0       slack
+11      1.071   0.086    0.347       0.276       0.497       128 + 153  0       none
+======  ======  =======  ==========  ==========  ==========  =========  ======  =================
 
 All figures are sign-off's, on extracted parasitics: setup in ``func`` at the
 slow corner, hold in ``func`` at the fast corner and in ``shift`` at the slow
