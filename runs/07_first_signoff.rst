@@ -55,13 +55,18 @@ builds it from ``clkbuf_8`` and ``clkbuf_16`` alone. Its skew fell to 177 ps
 by the estimate, the hold repair on global routes needed 143 cells, and
 every check but shift hold passed.
 
-Run 11 is run 10 with the constraint change described above, made in a copy of
-the constraints under the build folder and given to the flow from synthesis
-on. Sign-off read the committed constraints. Hold repair after the tree took
-218 endpoints in place of 188, and all six checks passed::
+Run 11 is run 10 with the constraint change described above, made in a copy
+of the constraints under the build folder and given to the flow from
+synthesis on. The change alters only the flow's own mode, since ``func``
+keeps the false paths and ``shift`` never had them, so sign-off times the
+same constraints either way. Hold repair after the tree took 218 endpoints in
+place of 188, and all six checks passed::
 
     PASS  slack        48 of 48 items passed
     SIGNOFF PARTIAL cqm (not signed off): 6 passed
+
+A later build from the committed constraints, which now hold the change,
+wrote the same DEF as run 11, byte for byte.
 
 ======  ======  =======  ==========  ==========  ==========  =========  ======  =================
 Run     Setup   Hold     Hold shift  Port skew   Clock skew  Hold       Router  Fails
@@ -83,10 +88,11 @@ with the macros) in every run.
 Not checked
 -----------
 
-A separate DRC run of the sign-off command on run 11's GDS passed in 38
-minutes::
+The sign-off command's DRC check passed on run 10's GDS (38 minutes) and
+again on the GDS of the later build from the committed constraints, whose DEF
+is run 11's (35 minutes)::
 
-    PASS  drc          3 of 3 items passed, 2303 s
+    PASS  drc          3 of 3 items passed, 2063 s
             note: black boxes, not checked inside: sky130_sram_1kbyte_1rw1r_8x1024_8, sky130_sram_2kbyte_1rw1r_32x512_8 (the kit's)
             note: density was not checked
 

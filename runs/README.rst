@@ -134,7 +134,11 @@ Runs 01 to 03 give the flow's own check after global placement. From run 04
 on, WNS and hold are those of the global routing step (run 04 to 06) or of
 the sign-off command on the extracted layout (runs 07 to 11: setup in func at
 the slow corner, hold in func at the fast corner); the DRC column is the
-router's own check, since the kit's DRC deck has not been run. Cells are
+router's own check. The kit's DRC deck passed on the GDS of run 10 and of a
+build from the committed files that wrote run 11's DEF. Runs 07 to 11 started
+detailed routing with about 20 to 33 tracks of global-routing overflow left
+at the spine's mouth, against the rule of starting only with none; the
+router ended each with no violation. Cells are
 counted in the synthesized netlist, buffers and ties aside.
 
 The records below give the cause and fix of each run that decided something.
