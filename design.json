@@ -19,7 +19,7 @@
     {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
   "bench": {
     "top": "cqm_tb",
     "files": ["tb/cqm_model_pkg.sv", "tb/cqm_cells_pkg.sv", "tb/cqm_tb.sv"],

@@ -58,6 +58,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "the lockup latch where the hclk chain passes to clk flops"
 
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]",
+    "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "accesses are words at word-aligned addresses; NONSEQ and SEQ both start a transfer; these write-data bits are reserved in every register"
+
 # Clock-domain crossings of the register block
 [[crossing]]
 scheme = "synchroniser"
