@@ -417,8 +417,8 @@ accepting mode, make it not purgeable. A purge removes exactly the cells of the
 open frame, so the queue afterwards ends with the last cell that was queued
 outside a frame or that ended a frame.
 
-A flush command (see ``CMD``) also leaves a circuit that was inside a frame in
-purged mode.
+A flush command (see ``CMD``) inside a frame in accepting mode leaves the
+circuit in purged or fall-back mode, as described under context commands.
 
 The thresholds are compared as unsigned numbers. A limit of 0 discards every
 cell of the circuit. ``depth`` never exceeds ``LIMIT`` except by the
@@ -469,7 +469,17 @@ end-of-frame flag. A request for the cell is raised on ``br_req_valid`` at most
 five edges after the edge that took the command, provided ``br_req_ready`` was
 high for the previous request. When the queue was empty, ``sch_res_sent`` is 0
 and nothing is read. ``sch_res_empty`` tells whether the queue is empty after
-the command.
+the command. A result means that the cell has left the queue, not that it has
+been sent on ``co_``.
+
+Enqueue events and dequeue results leave the block from one stage of the
+context pipeline, in the order in which their operations entered it, so
+``sch_enq_valid`` and ``sch_res_valid`` are never high in the same cycle. The
+result of a dequeue that empties a queue therefore comes before the event of
+any cell queued on that circuit after it, and a scheduler that applies them in
+the order it sees them never marks a circuit idle while it holds a cell. A
+purge or a flush removes cells without an event, so a count kept from the
+events alone can exceed the depth until the next result's ``sch_res_empty``.
 
 Cell out
 ~~~~~~~~
@@ -648,9 +658,20 @@ A write to ``CMD`` runs one command on one circuit through the same pipeline as
 the traffic, and the write ends once the command has been written back. Read
 context changes nothing. Set profile changes the circuit's profile only while
 its depth is 0; otherwise nothing changes and ``CMD_STATUS[0]`` is set. Flush
-frees every queued cell of the circuit, sets its depth to 0, lowers the
-profile's ``OCCUPANCY`` by that depth, and leaves a circuit that was inside a
-frame in purged mode, so the rest of that frame is discarded.
+frees every queued cell of the circuit, sets its depth and open-frame count to
+0, and lowers the profile's ``OCCUPANCY`` by that depth. A circuit inside a
+frame in accepting mode then goes on as a partial discard would leave it: in
+purged mode when the open frame is purgeable, so the rest of the frame is
+discarded, and in fall-back mode when it is not, so the frame's end-of-frame
+cell is still queued and the receiver does not join the frame's sent cells to
+the next frame. A circuit in early-discard, purged or fall-back mode keeps its
+mode. Flush counts no discard and no purged cell.
+
+A flush also frees the queued end-of-frame cell of a frame that has begun to
+leave once that frame has fully arrived, since the circuit is then outside a
+frame. The receiver then joins the frame's sent cells to the next frame sent on
+the circuit, and its CRC check discards both. To avoid losing that next frame,
+flush a circuit that carries traffic only when it is taken down.
 
 Where requests meet
 -------------------
@@ -702,17 +723,23 @@ the counters, ``IRQ_STATUS``, ``IRQ_ENABLE``, ``HEADER_ERRORS`` and the command
 registers, and drops every cell in the staging buffers, including a cell half
 received or half sent. After ``rst_n`` rises, the release is synchronized in
 two ``clk`` cycles, and the block then clears its queue and frame tables in 512
-cycles. Until that is done ``ci_ready``, ``sch_deq_ready`` and ``br_rsp_ready``
-stay low, ``bw_valid``, ``br_req_valid``, ``co_valid``, ``sch_enq_valid`` and
+cycles. Until that is done ``ci_ready`` and ``sch_deq_ready`` stay low,
+``bw_valid``, ``br_req_valid``, ``co_valid``, ``sch_enq_valid`` and
 ``sch_res_valid`` stay low, and AHB accesses end with ERROR. In the first cycle
-after initialization ends every port accepts a transfer. The AHB slave learns
+after initialization ends every port accepts a transfer.
+
+``br_rsp_ready`` is low while ``rst_n`` is low and while its release is
+synchronized, and high during the 512 clearing cycles. Beats taken on ``br_``
+during the clearing belong to reads requested before the reset and are
+discarded, so a hub that is not reset with the block can finish the responses
+it had started. The hub must deliver or drop every beat of a read requested
+before ``rst_n`` fell within 514 ``clk`` cycles after ``rst_n`` rises. The AHB slave learns
 of the end of initialization through a synchronizer, so it holds an access
 whose core is not ready for up to three ``hclk`` cycles before answering ERROR.
 An access whose address phase falls within those three ``hclk`` cycles before
 initialization ends can therefore end with either response, and one that ends
-OKAY is carried out whole. The hub must drop any
-read still in flight when ``rst_n`` falls, and expect a cell whose beats it did
-not all receive on ``bw_`` to be written again later.
+OKAY is carried out whole. The hub must expect a cell whose beats it did not
+all receive on ``bw_`` to be written again later.
 
 An AHB reset (``hresetn`` low) alone resets only the AHB slave and its side of
 the crossing. Queueing goes on. An access that was crossing when ``hresetn``

@@ -472,10 +472,9 @@ package cqm_model_pkg;
     end
     open_cells[c] = 0;
     last_frame_tail_known[c] = 0;
-    if (in_frame[c]) begin
-      mode_of[c] = MODE_PURGED;
-      not_purgeable[c] = 0;
-    end
+    // an accepting frame goes on as a partial discard would leave it
+    if (in_frame[c] && mode_of[c] == MODE_ACCEPT)
+      mode_of[c] = not_purgeable[c] ? MODE_FALL_BACK : MODE_PURGED;
   endfunction
 
   // Run a context command as written to CMD

@@ -160,6 +160,7 @@ module cqm_tb;
     bit eof;
     bit empty;
     bit flush_race;
+    int unsigned res_seq;
   } take_t;
 
   typedef struct {
@@ -172,7 +173,26 @@ module cqm_tb;
     longint at;
     int circuit;
     bit eof;
+    int unsigned seq;
   } enq_pulse_t;
+
+  // A scheduler event as seen at the ports, numbered in port order
+  typedef struct {
+    int unsigned seq;
+    longint at;
+    bit result;
+    int circuit;
+    bit sent;
+    bit empty;
+  } port_event_t;
+
+  // Cells that a purge or flush removed, placed after the port event that
+  // the model applied last before it
+  typedef struct {
+    int unsigned after;
+    int circuit;
+    int cells;
+  } port_removal_t;
 
   typedef struct {
     int unsigned buffer;
@@ -362,6 +382,7 @@ module cqm_tb;
   enq_pulse_t obs_enq[$];
   bit enq_last;
   bit res_last;
+  bit last_res_empty;
   int flush_race_circuit;
   bit flush_race_applied;
 
@@ -369,6 +390,30 @@ module cqm_tb;
   longint sent_take_q[$];
   int worst_read_delay;
   int read_delay_pairs;
+
+  // scheduler's count in port order
+  port_event_t port_log[$];
+  port_removal_t port_removals[$];
+  int port_depth[int];
+  int unsigned port_seq;
+  int unsigned model_seq;
+  int worst_enq_latency;
+
+  // br_rsp_ready from the release of rst_n to the end of initialization
+  bit init_rsp_ready[$];
+  bit init_test_mode;
+
+  // hub that outlives a core reset and finishes the reads it had started
+  bit hub_outlives_reset;
+  bit hub_drops_stale;
+  int hub_pause_beat;
+  bit hub_paused;
+  logic [71:0] stale_q[$];
+  longint stale_start;
+  bit stale_took_last;
+  int stale_taken;
+  longint stale_first_edge;
+  longint stale_last_edge;
 
   // statistics
   longint enq_pulses;
@@ -442,6 +487,67 @@ module cqm_tb;
     return total;
   endfunction
 
+  // Scheduler count: +1 for each sch_enq pulse and -1 for each sch_res pulse
+  // with sch_res_sent, in port order. It is kept as far as the model has got,
+  // so that cells removed by purges and flushes, which no port shows, can be
+  // put in their place.
+  function automatic void apply_port_removals(int unsigned next_seq);
+    while (port_removals.size() != 0 && port_removals[0].after < next_seq) begin
+      port_removal_t r;
+      r = port_removals.pop_front();
+      port_depth[r.circuit] = port_depth[r.circuit] - r.cells;
+    end
+  endfunction
+
+  function automatic void port_count_to(int unsigned seq);
+    while (port_log.size() != 0 && port_log[0].seq <= seq) begin
+      port_event_t e;
+      e = port_log.pop_front();
+      apply_port_removals(e.seq);
+      if (!port_depth.exists(e.circuit))
+        port_depth[e.circuit] = 0;
+      if (!e.result) begin
+        port_depth[e.circuit] = port_depth[e.circuit] + 1;
+      end else begin
+        if (e.sent)
+          port_depth[e.circuit] = port_depth[e.circuit] - 1;
+        if (e.empty != (port_depth[e.circuit] == 0)) begin
+          fail($sformatf("sch_res at edge %0d for circuit %0d says empty %0d, but the sch_enq and sch_res pulses in port order leave %0d cells",
+                         e.at, e.circuit, e.empty, port_depth[e.circuit]));
+          if (e.empty)
+            port_depth[e.circuit] = 0;
+        end
+      end
+    end
+  endfunction
+
+  // Check that a pulse left in the order its operation entered the pipeline
+  function automatic void model_takes_pulse(int unsigned seq, longint at, string what);
+    if (seq == 0)
+      return;
+    if (seq <= model_seq)
+      fail($sformatf("%s at edge %0d came before the pulse of an operation that entered the pipeline earlier", what, at));
+    else
+      model_seq = seq;
+    port_count_to(seq);
+  endfunction
+
+  // Run a context command in the model and place any cells a flush removed
+  function automatic void model_command(bit [31:0] word);
+    int c;
+    int depth_before;
+    c = word[9:0];
+    depth_before = depth(c);
+    run_command(word);
+    if (depth(c) < depth_before) begin
+      port_removal_t r;
+      r.after = model_seq;
+      r.circuit = c;
+      r.cells = depth_before - depth(c);
+      port_removals.push_back(r);
+    end
+  endfunction
+
   function automatic void step_dequeue(event_t ev);
     dequeue_result_t r;
     take_t t;
@@ -455,9 +561,10 @@ module cqm_tb;
       return;
     end
     if (t.flush_race && !flush_race_applied && !t.sent && depth(t.circuit) != 0) begin
-      run_command({6'd0, 2'(OP_FLUSH), 14'd0, 10'(t.circuit)});
+      model_command({6'd0, 2'(OP_FLUSH), 14'd0, 10'(t.circuit)});
       flush_race_applied = 1;
     end
+    model_takes_pulse(t.res_seq, t.answer_edge, $sformatf("sch_res for circuit %0d", t.circuit));
     r = dequeue(t.circuit);
     if (r.sent != t.sent || r.eof != t.eof || r.empty != t.empty)
       fail($sformatf("sch_res for circuit %0d (command at edge %0d): sent %0d eof %0d empty %0d, expected sent %0d eof %0d empty %0d",
@@ -486,12 +593,22 @@ module cqm_tb;
       note_irq(IRQ_NO_BUFFER);
     end
     r = enqueue(ev.circuit, ev.pti, ev.clp, ev.short_buffer, ev.written, ev.buffer, ev.serial, ev.data);
+    if (r.purged > 0) begin
+      port_removal_t removal;
+      removal.after = model_seq;
+      removal.circuit = ev.circuit;
+      removal.cells = r.purged;
+      port_removals.push_back(removal);
+    end
     if (r.queued) begin
       if (obs_enq.size() == 0) begin
         fail($sformatf("no sch_enq pulse for cell %0d queued on circuit %0d", ev.serial, ev.circuit));
         return;
       end
       pulse = obs_enq.pop_front();
+      model_takes_pulse(pulse.seq, pulse.at, $sformatf("sch_enq for circuit %0d", pulse.circuit));
+      if (pulse.at - ev.bw_last > worst_enq_latency)
+        worst_enq_latency = pulse.at - ev.bw_last;
       if (pulse.circuit != ev.circuit || pulse.eof != (ev.pti[2] == 0 && ev.pti[0] == 1))
         fail($sformatf("sch_enq pulse at edge %0d for circuit %0d eof %0d, expected circuit %0d eof %0d (cell %0d)",
                        pulse.at, pulse.circuit, pulse.eof, ev.circuit, ev.pti[2] == 0 && ev.pti[0] == 1, ev.serial));
@@ -512,7 +629,7 @@ module cqm_tb;
       EV_REG: begin
         register_write(ev.address, ev.value);
         if (ev.address == REG_CMD)
-          run_command(ev.value);
+          model_command(ev.value);
       end
       EV_IRQ: note_irq(ev.buffer);
       EV_HEADER: note_header_error();
@@ -554,6 +671,13 @@ module cqm_tb;
     exp_reads.delete();
     exp_cells.delete();
     obs_cells.delete();
+    if (hub_outlives_reset) begin
+      keep_stale_reads();
+    end else begin
+      br_rsp_valid_d = 0;
+      stale_q.delete();
+      stale_took_last = 0;
+    end
     hub_reads.delete();
     hub_masks.delete();
     req_first_q.delete();
@@ -569,7 +693,6 @@ module cqm_tb;
     bw_cell_end = cycle;
     req_pending = 0;
     rsp_took_last = 0;
-    br_rsp_valid_d = 0;
     co_beat = 0;
     ci_dropping = 0;
     if (ci_active && (ci_beat != 0 || ci_took_last)) begin
@@ -581,7 +704,37 @@ module cqm_tb;
     processed_to = cycle;
     last_take_edge = -100;
     sched_count.delete();
+    port_log.delete();
+    port_removals.delete();
+    port_depth.delete();
+    model_seq = port_seq - 1;
     reset_model();
+  endfunction
+
+  // Keep what the hub still owes for reads taken before the reset. A beat
+  // already offered stays offered, since a valid is held until its transfer.
+  function automatic void keep_stale_reads();
+    bit offered;
+    int first_beat;
+    stale_q.delete();
+    stale_took_last = 0;
+    stale_taken = 0;
+    stale_first_edge = -1;
+    stale_last_edge = -1;
+    offered = br_rsp_valid_d && !rsp_took_last;
+    if (!offered)
+      br_rsp_valid_d = 0;
+    if (hub_reads.size() == 0)
+      return;
+    first_beat = hub_reads[0].beat + (rsp_took_last ? 1 : 0);
+    foreach (hub_reads[i])
+      for (int b = (i == 0 ? first_beat : 0); b < 7; b++)
+        stale_q.push_back(hub_mem[{hub_reads[i].buffer[10:0], 3'(b)}] ^ hub_reads[i].mask[b]);
+    if (hub_drops_stale)
+      while (stale_q.size() > (offered ? 1 : 0))
+        void'(stale_q.pop_back());
+    if (offered && stale_q.size() != 0 && stale_q[0] !== br_rsp_data_d)
+      fail("bench: the beat offered at the reset is not the next beat owed");
   endfunction
 
   // ---------------------------------------------------------------------
@@ -601,11 +754,14 @@ module cqm_tb;
     if (core_state == CORE_RESET) begin
       core_state = CORE_INIT;
       release_edge = cycle + 1;
+      init_rsp_ready.delete();
+      init_test_mode = test_mode;
     end
     if (core_state == CORE_INIT && ci_ready === 1'b1) begin
       core_state = CORE_READY;
       init_end_edge = edge_next;
       init_cycles_seen = edge_next - release_edge;
+      check_init_rsp_ready();
       core_ready_time = $realtime - period_ns / 2.0;
       if (init_cycles_seen < INIT_CYCLES || init_cycles_seen > INIT_CYCLES + 8)
         fail($sformatf("initialization took %0d edges after rst_n rose, expected 2 plus %0d", init_cycles_seen, INIT_CYCLES));
@@ -617,11 +773,39 @@ module cqm_tb;
     end
   endfunction
 
+  // br_rsp_ready after the release of rst_n: low in the two synchronizing
+  // edges (none in test mode), high in the 512 clearing edges that end
+  // where ci_ready rises. An edge between the two is not judged.
+  function automatic void check_init_rsp_ready();
+    int sync_edges;
+    int n;
+    sync_edges = init_test_mode ? 0 : 2;
+    n = init_rsp_ready.size();
+    for (int i = 0; i < n; i++) begin
+      if (i < sync_edges && init_rsp_ready[i] !== 1'b0) begin
+        fail($sformatf("br_rsp_ready high at edge %0d, %0d edges after rst_n rose, while its release is synchronized",
+                       release_edge + i, i));
+        break;
+      end
+      if (i >= n - INIT_CYCLES && init_rsp_ready[i] !== 1'b1) begin
+        fail($sformatf("br_rsp_ready low at edge %0d, %0d edges after rst_n rose, while the tables are cleared",
+                       release_edge + i, i));
+        break;
+      end
+    end
+    if (n < INIT_CYCLES + sync_edges)
+      fail($sformatf("only %0d edges between the release of rst_n and the end of initialization", n));
+  endfunction
+
   function automatic void check_idle_ports();
     if (core_state != CORE_READY) begin
-      if (ci_ready !== 1'b0 || sch_deq_ready !== 1'b0 || br_rsp_ready !== 1'b0)
-        fail($sformatf("a port accepts while the core is in reset or initializing: ci_ready %b sch_deq_ready %b br_rsp_ready %b",
-                       ci_ready, sch_deq_ready, br_rsp_ready));
+      if (ci_ready !== 1'b0 || sch_deq_ready !== 1'b0)
+        fail($sformatf("a port accepts while the core is in reset or initializing: ci_ready %b sch_deq_ready %b",
+                       ci_ready, sch_deq_ready));
+      if (core_state == CORE_RESET && br_rsp_ready !== 1'b0)
+        fail($sformatf("br_rsp_ready is %b while rst_n is low", br_rsp_ready));
+      if (core_state == CORE_INIT)
+        init_rsp_ready.push_back(br_rsp_ready);
       if (bw_valid !== 1'b0 || br_req_valid !== 1'b0 || co_valid !== 1'b0 || sch_enq_valid !== 1'b0 || sch_res_valid !== 1'b0)
         fail($sformatf("a valid is driven while the core is in reset or initializing: bw %b br_req %b co %b sch_enq %b sch_res %b",
                        bw_valid, br_req_valid, co_valid, sch_enq_valid, sch_res_valid));
@@ -709,14 +893,21 @@ module cqm_tb;
     sch_took_last = took;
 
     // scheduler outputs
+    if (sch_enq_valid === 1'b1 && sch_res_valid === 1'b1)
+      fail($sformatf("sch_enq_valid (circuit %0d) and sch_res_valid (circuit %0d) high in the same cycle", sch_enq_circuit,
+                     sch_res_circuit));
     if (sch_enq_valid === 1'b1) begin
       enq_pulse_t p;
+      port_event_t e;
       if (enq_last)
         fail("sch_enq_valid high for two cycles");
       p.at = edge_next;
       p.circuit = sch_enq_circuit;
       p.eof = sch_enq_eof;
+      p.seq = port_seq++;
       obs_enq.push_back(p);
+      e = '{seq: p.seq, at: p.at, result: 0, circuit: p.circuit, sent: 0, empty: 0};
+      port_log.push_back(e);
       enq_pulses++;
       if (!sched_count.exists(p.circuit))
         sched_count[p.circuit] = 0;
@@ -725,8 +916,12 @@ module cqm_tb;
     enq_last = sch_enq_valid === 1'b1;
     if (sch_res_valid === 1'b1) begin
       int i;
+      port_event_t e;
       if (res_last)
         fail("sch_res_valid high for two cycles");
+      e = '{seq: port_seq++, at: edge_next, result: 1, circuit: sch_res_circuit, sent: sch_res_sent === 1'b1,
+            empty: sch_res_empty === 1'b1};
+      port_log.push_back(e);
       i = 0;
       while (i < takes.size() && takes[i].answered)
         i++;
@@ -739,6 +934,8 @@ module cqm_tb;
           fail($sformatf("sch_res %0d edges after its command, expected 3 to 5", edge_next - takes[i].at));
         takes[i].answered = 1;
         takes[i].answer_edge = edge_next;
+        takes[i].res_seq = e.seq;
+        last_res_empty = sch_res_empty === 1'b1;
         takes[i].sent = sch_res_sent;
         takes[i].eof = sch_res_eof;
         takes[i].empty = sch_res_empty;
@@ -1048,6 +1245,31 @@ module cqm_tb;
       hub_reads.push_back(h);
     end
 
+    // beats owed for reads taken before a core reset go first
+    if (stale_q.size() != 0) begin
+      if (stale_took_last) begin
+        stale_took_last = 0;
+        br_rsp_valid_d = 0;
+        void'(stale_q.pop_front());
+      end
+      if (!br_rsp_valid_d && stale_q.size() != 0 && stale_start >= 0 && edge_next >= stale_start) begin
+        br_rsp_valid_d = 1;
+        br_rsp_data_d = stale_q[0];
+      end
+      stale_took_last = br_rsp_valid_d && br_rsp_ready === 1'b1;
+      if (stale_took_last) begin
+        if (stale_first_edge < 0)
+          stale_first_edge = edge_next;
+        stale_last_edge = edge_next;
+        stale_taken++;
+      end
+      return;
+    end
+    if (stale_took_last) begin
+      stale_took_last = 0;
+      br_rsp_valid_d = 0;
+    end
+
     // responses
     if (rsp_took_last) begin
       rsp_took_last = 0;
@@ -1058,7 +1280,9 @@ module cqm_tb;
         void'(hub_reads.pop_front());
       end
     end
-    if (!br_rsp_valid_d && hub_reads.size() != 0 && edge_next >= hub_reads[0].ready_at && cells::chance(br_rsp_percent)) begin
+    hub_paused = hub_reads.size() != 0 && hub_reads[0].beat == hub_pause_beat;
+    if (!br_rsp_valid_d && hub_reads.size() != 0 && edge_next >= hub_reads[0].ready_at && !hub_paused &&
+        cells::chance(br_rsp_percent)) begin
       logic [71:0] beat;
       beat = hub_mem[{hub_reads[0].buffer[10:0], hub_reads[0].beat[2:0]}];
       if (cells::chance(br_flip_percent)) begin
@@ -1859,6 +2083,8 @@ module cqm_tb;
     $display("FIGURE enqueue_mcells_per_s %.2f", enq_rate);
     $display("FIGURE dequeue_mcells_per_s %.2f", deq_rate);
     $display("FIGURE dequeue_to_read_cycles %0d", worst_read_delay);
+    $display("workload: longest enqueue event came %0d cycles after the last bw_ beat, at most 12 allowed", worst_enq_latency);
+    $display("FIGURE enqueue_event_cycles %0d", worst_enq_latency);
   endtask
 
   // ---------------------------------------------------------------------
@@ -2082,8 +2308,180 @@ module cqm_tb;
     check_profile(4);
     drain(c);
 
+    flush_in_frame_cases();
+    case_end_at_limit_100();
+
     case_drain_then_purge(40, 5);
     check_status();
+  endtask
+
+  // Flush inside a frame in each discard mode, then the rest of the frame
+  task automatic flush_in_frame_cases();
+    int c;
+    int mid_before;
+    int start_before;
+    set_profile(6, 40, 40, 40);
+    set_profile(7, 20, 20, 3);
+    set_profile(8, 2, 2, 20);
+
+    // a1 sent, a2 and a3 queued, flush, then a4 and a5
+    $display("discard: flush of a frame that a dequeue entered");
+    c = 50;
+    assign_profile(c, 6);
+    put_cell(c, 0);
+    wait_quiet();
+    deq(c);
+    wait_quiet();
+    put_cell(c, 0);
+    put_cell(c, 0);
+    wait_quiet();
+    expect_model(depth(c) == 2 && open_cells[c] == 2 && not_purgeable[c], "a2 and a3 queued, frame not purgeable");
+    check_context(c);
+    run_command_now(OP_FLUSH, c);
+    expect_model(depth(c) == 0 && in_frame[c] && mode_of[c] == MODE_FALL_BACK, "flush leaves fall-back");
+    check_register(REG_CTX_QUEUE);
+    check_register(REG_CTX_FRAME);
+    check_context(c);
+    check_profile(6);
+    check_free_cells();
+    mid_before = mid_discards[6];
+    put_cell(c, 0);
+    put_cell(c, 1);
+    wait_quiet();
+    expect_model(depth(c) == 1 && !in_frame[c] && mid_discards[6] == mid_before + 1, "a4 discarded, a5 queued");
+    check_context(c);
+    check_profile(6);
+    check_free_cells();
+    put_frame(c, 2);
+    wait_quiet();
+    check_context(c);
+    drain(c);
+
+    // the same with no dequeue, so the open frame is purgeable
+    $display("discard: flush of a purgeable frame");
+    c = 51;
+    assign_profile(c, 6);
+    repeat (3) put_cell(c, 0);
+    wait_quiet();
+    check_context(c);
+    run_command_now(OP_FLUSH, c);
+    expect_model(depth(c) == 0 && in_frame[c] && mode_of[c] == MODE_PURGED, "flush leaves purged");
+    check_context(c);
+    check_profile(6);
+    check_free_cells();
+    mid_before = mid_discards[6];
+    put_cell(c, 0);
+    put_cell(c, 1);
+    wait_quiet();
+    expect_model(depth(c) == 0 && !in_frame[c] && mid_discards[6] == mid_before + 2, "a4 and a5 discarded");
+    check_context(c);
+    check_profile(6);
+    put_frame(c, 2);
+    wait_quiet();
+    check_context(c);
+    check_free_cells();
+    drain(c);
+
+    // fall-back mode kept across a flush
+    $display("discard: flush in fall-back mode");
+    c = 52;
+    assign_profile(c, 7);
+    put_cell(c, 0);
+    wait_quiet();
+    deq(c);
+    wait_quiet();
+    repeat (4) put_cell(c, 0);
+    wait_quiet();
+    expect_model(depth(c) == 3 && mode_of[c] == MODE_FALL_BACK, "fall-back at the limit");
+    check_context(c);
+    run_command_now(OP_FLUSH, c);
+    expect_model(depth(c) == 0 && in_frame[c] && mode_of[c] == MODE_FALL_BACK, "flush keeps fall-back");
+    check_context(c);
+    check_profile(7);
+    mid_before = mid_discards[7];
+    put_cell(c, 0);
+    put_cell(c, 1);
+    wait_quiet();
+    expect_model(depth(c) == 1 && !in_frame[c] && mid_discards[7] == mid_before + 1, "end-of-frame cell queued");
+    check_context(c);
+    check_profile(7);
+    check_free_cells();
+    drain(c);
+
+    // early-discard mode kept across a flush
+    $display("discard: flush in early-discard mode");
+    c = 53;
+    assign_profile(c, 8);
+    put_frame(c, 1);
+    put_frame(c, 1);
+    put_cell(c, 0);
+    wait_quiet();
+    expect_model(depth(c) == 2 && mode_of[c] == MODE_EARLY, "early discard");
+    run_command_now(OP_FLUSH, c);
+    expect_model(depth(c) == 0 && in_frame[c] && mode_of[c] == MODE_EARLY, "flush keeps early discard");
+    check_context(c);
+    check_profile(8);
+    start_before = start_discards[8];
+    put_cell(c, 0);
+    put_cell(c, 1);
+    put_frame(c, 1);
+    wait_quiet();
+    expect_model(depth(c) == 1 && start_discards[8] == start_before + 2, "rest of the frame discarded at frame start");
+    check_context(c);
+    check_profile(8);
+    check_free_cells();
+    drain(c);
+
+    // an OAM cell inside the frame makes it not purgeable
+    $display("discard: flush of a frame that an OAM cell made not purgeable");
+    c = 54;
+    assign_profile(c, 6);
+    put_cell(c, 0);
+    put_cell(c, 4);
+    put_cell(c, 0);
+    wait_quiet();
+    expect_model(depth(c) == 3 && mode_of[c] == MODE_ACCEPT && not_purgeable[c], "frame not purgeable");
+    check_context(c);
+    run_command_now(OP_FLUSH, c);
+    expect_model(depth(c) == 0 && in_frame[c] && mode_of[c] == MODE_FALL_BACK, "flush leaves fall-back");
+    check_context(c);
+    check_profile(6);
+    mid_before = mid_discards[6];
+    put_cell(c, 0);
+    put_cell(c, 1);
+    wait_quiet();
+    expect_model(depth(c) == 1 && !in_frame[c] && mid_discards[6] == mid_before + 1, "end-of-frame cell queued");
+    check_context(c);
+    check_profile(6);
+    check_free_cells();
+    drain(c);
+  endtask
+
+  // An end-of-frame cell that arrives with the queue at a limit of 100
+  task automatic case_end_at_limit_100();
+    int c;
+    $display("discard: end-of-frame cell at a limit of 100 in a frame that is not purgeable");
+    set_profile(9, 100, 100, 100);
+    c = 55;
+    assign_profile(c, 9);
+    put_cell(c, 0);
+    put_cell(c, 0);
+    wait_quiet();
+    deq(c);
+    wait_quiet();
+    repeat (99) put_cell(c, 0);
+    wait_quiet();
+    expect_model(depth(c) == 100 && mode_of[c] == MODE_ACCEPT && start_discards[9] == 0 && mid_discards[9] == 0,
+                 "depth 100 with no discard");
+    check_context(c);
+    put_cell(c, 1);
+    wait_quiet();
+    expect_model(depth(c) == 101 && !in_frame[c] && mid_discards[9] == 0, "end-of-frame cell queued at depth 101");
+    check_context(c);
+    check_profile(9);
+    check_free_cells();
+    drain(c);
+    check_profile(9);
   endtask
 
   // ---------------------------------------------------------------------
@@ -2138,6 +2536,8 @@ module cqm_tb;
     full_rate();
     set_profile(0, 200, 200, 400);
     set_profile(1, 200, 200, 4);
+
+    case_late_empty_result();
 
     // review finding 1: dequeue, then an enqueue 0 to 4 cycles later, and before it
     for (int k = -2; k <= 5; k++) begin
@@ -2208,6 +2608,38 @@ module cqm_tb;
     fill_buffer_audit();
   endtask
 
+  // Circuit 7 holds one cell; a dequeue takes it while a cell for circuit 7
+  // enters the pipeline around one cycle after the dequeue
+  task automatic case_late_empty_result();
+    int c;
+    int before_count;
+    int after_count;
+    c = 7;
+    before_count = 0;
+    after_count = 0;
+    for (int k = -4; k <= 8; k++) begin
+      $display("races: circuit %0d holds one cell, dequeue, a cell's enqueue asks to enter at offset %0d from it", c, k + 1);
+      put_frame(c, 1);
+      wait_quiet();
+      expect_model(depth(c) == 1, "one cell queued");
+      hold_last_beat(c, 1);
+      race(c, 0, k + 1);
+      expect_model(depth(c) == 1, "one cell left after the dequeue");
+      if (last_res_empty)
+        after_count++;
+      else
+        before_count++;
+      if (!port_depth.exists(c) || port_depth[c] != depth(c))
+        fail($sformatf("the scheduler count of circuit %0d is %0d after the race, %0d cells are queued", c,
+                       port_depth.exists(c) ? port_depth[c] : 0, depth(c)));
+      check_context(c);
+      drain(c);
+    end
+    $display("races: enqueue before the emptying dequeue in %0d steps, after it in %0d", before_count, after_count);
+    if (before_count == 0 || after_count == 0)
+      fail("the late-empty sweep did not cross the dequeue");
+  endtask
+
   // Sweep a dequeue across the crossing of a context command on the same circuit
   // Setups: 0 frames A (1) and B (0, 1); 1 open frame A (0), B (0);
   // 2 frame A (0), B (0), C (1). A fixed circuit is cleaned before each step.
@@ -2269,7 +2701,7 @@ module cqm_tb;
       register_write(REG_CMD, word);
       if (op == OP_FLUSH) begin
         if (!flush_race_applied) begin
-          run_command(word);
+          model_command(word);
           after_count++;
         end else begin
           before_count++;
@@ -3037,13 +3469,16 @@ module cqm_tb;
       reg_read(REG_CMD, value);
       if (value == word) begin
         register_write(REG_CMD, word);
-        run_command(word);
+        model_command(word);
       end
       check_context(c);
       check_free_cells();
       check_profile(0);
       drain(c);
     end
+
+    case_old_acknowledge(0);
+    case_old_acknowledge(1);
 
     // core reset at every phase of a crossing write
     $display("resets: core reset at every phase of a crossing access");
@@ -3097,6 +3532,184 @@ module cqm_tb;
     for (int short_pulse = 0; short_pulse < 2; short_pulse++)
       for (int offset = 0; offset < 4; offset++)
         reset_after_return(300, offset, short_pulse);
+
+    // a read half received when rst_n falls, finished by a hub that is not reset
+    foreach (stale_delays[i])
+      case_old_read_beats(stale_delays[i], 0, 0);
+    case_old_read_beats(0, 1, 0);
+    case_old_read_beats(-1, 0, 1);
+    case_old_read_beats(300, 0, 1);
+    case_old_read_beats(0, 1, 1);
+  endtask
+
+  // Edges after rst_n rises at which the hub offers the rest of an old read;
+  // -1 offers it while rst_n is still low
+  int stale_delays[] = '{-1, 0, 1, 2, 3, 150, 400, 507};
+
+  // Core reset while the hub has taken a read request and sent three of its
+  // seven beats. The hub is not reset: it keeps the rest of the read and
+  // offers it at the given delay, or drops it. Traffic after initialization
+  // must come out intact.
+  task automatic case_old_read_beats(input int delay, input bit drop, input bit two_reads);
+    int c;
+    int owed;
+    int guard;
+    longint requested;
+    string reads;
+    c = 720;
+    reads = two_reads ? "two reads" : "one read";
+    if (drop)
+      $display("resets: core reset with %s in flight, the hub drops the rest", reads);
+    else if (delay < 0)
+      $display("resets: core reset with %s in flight, the hub offers the rest while rst_n is low", reads);
+    else
+      $display("resets: core reset with %s in flight, the hub offers the rest %0d edges after rst_n rises", reads, delay);
+    program_profiles();
+    put_frame(c, 1);
+    if (two_reads)
+      put_frame(c, 1);
+    wait_quiet();
+
+    // hold the read at its fourth beat
+    hub_pause_beat = 3;
+    requested = requests_taken;
+    deq(c);
+    if (two_reads)
+      deq(c);
+    guard = 0;
+    while (!(hub_paused && requests_taken == requested + (two_reads ? 2 : 1))) begin
+      tick();
+      guard++;
+      if (guard > 200) begin
+        fail("bench: the read did not reach its fourth beat");
+        break;
+      end
+    end
+
+    // reset the block alone
+    hub_outlives_reset = 1;
+    hub_drops_stale = drop;
+    stale_start = delay < 0 ? 0 : -1;
+    @(posedge clk);
+    #2;
+    rst_n = 0;
+    tick(6);
+    hub_pause_beat = -1;
+    owed = stale_q.size();
+    if (owed != (drop ? 0 : two_reads ? 11 : 4))
+      fail($sformatf("bench: the hub owes %0d beats", owed));
+    @(posedge clk);
+    #2;
+    rst_n = 1;
+    if (delay >= 0)
+      stale_start = cycle + 1 + delay;
+    guard = 0;
+    while (core_state != CORE_READY) begin
+      tick();
+      guard++;
+      if (guard > 3 * INIT_CYCLES) begin
+        fail("the core did not finish initialization (ci_ready stayed low)");
+        finish_bench();
+      end
+    end
+    hub_outlives_reset = 0;
+    if (stale_q.size() != 0) begin
+      fail($sformatf("%0d beats of a read requested before the reset were not taken before initialization ended",
+                     stale_q.size()));
+      stale_q.delete();
+      br_rsp_valid_d = 0;
+    end
+    if (stale_taken != 0)
+      $display("resets: %0d old beats taken from %0d to %0d edges after rst_n rose", stale_taken,
+               stale_first_edge - release_edge, stale_last_edge - release_edge);
+
+    // traffic after initialization, on the same buffer cells
+    program_profiles();
+    for (int i = 0; i < 4; i++)
+      put_frame(c + i, 2);
+    for (int i = 0; i < 4; i++)
+      repeat (2) deq(c + i);
+    wait_quiet();
+    for (int i = 0; i < 6; i++)
+      put_frame(c + i % 3, 1);
+    for (int i = 0; i < 6; i++)
+      deq(c + i % 3);
+    wait_quiet();
+    for (int i = 0; i < 3; i++)
+      check_context(c + i);
+    check_profile(0);
+    check_status();
+  endtask
+
+  // AHB reset while a command reading circuit 5's context crosses, and a
+  // command on circuit 9 in the first hclk cycle after it; CTX_QUEUE and
+  // CTX_FRAME must then hold circuit 9's context
+  task automatic case_old_acknowledge(input bit flush_second);
+    ahb_result_t first;
+    ahb_result_t second;
+    int id;
+    int cut_count;
+    bit [31:0] read5;
+    bit [31:0] word9;
+    realtime release_time;
+    string second_name;
+    second_name = flush_second ? "flush" : "context read";
+    $display("resets: AHB reset while a context command crosses, then a %s of circuit 9", second_name);
+    read5 = command_word(OP_READ, 5, 0);
+    word9 = command_word(flush_second ? OP_FLUSH : OP_READ, 9, 0);
+    cut_count = 0;
+    if (depth(5) == 0 && profile_of[5] != 1) begin
+      assign_profile(5, 1);
+      put_frame(5, 1);
+    end
+    for (int step = 0; step < 30; step++) begin
+      if (depth(9) == 0) begin
+        put_frame(9, 3);
+        put_frame(9, 1);
+      end
+      wait_quiet();
+      ahb_address_seen = 0;
+      fork
+        ahb_access(1, REG_CMD, read5, 2, 1, first);
+        begin
+          while (!ahb_address_seen)
+            @(negedge hclk);
+          #(step * 9.7);
+          hresetn = 0;
+          id = ahb_queue(1, REG_CMD, word9, 2, 1);
+          repeat (2) @(posedge hclk);
+          #1;
+          hresetn = 1;
+          release_time = $realtime;
+        end
+      join
+      ahb_wait(id, second);
+      if (first.cut)
+        cut_count++;
+      if (!second.done)
+        fail("command write after the AHB reset did not end");
+      else if (second.address_time > release_time + hclk_period_ns)
+        fail($sformatf("command write after the AHB reset was taken %.1f ns after the release",
+                       second.address_time - release_time));
+      if (second.resp)
+        fail($sformatf("command write in the first hclk cycle after the AHB reset (step %0d) answered ERROR", step));
+      wait_quiet();
+      if (second.done && !second.resp) begin
+        register_write(REG_CMD, word9);
+        model_command(word9);
+      end
+      check_register(REG_CMD);
+      check_register(REG_CTX_QUEUE);
+      check_register(REG_CTX_FRAME);
+      if (flush_second) begin
+        check_free_cells();
+        check_profile(0);
+      end
+      check_context(step % 2 ? 9 : 5);
+    end
+    $display("resets: the AHB reset cut the first command in %0d of 30 steps", cut_count);
+    if (cut_count == 0 || cut_count == 30)
+      fail("the AHB reset sweep did not cross the end of the first command");
   endtask
 
   // ---------------------------------------------------------------------
@@ -3492,7 +4105,7 @@ module cqm_tb;
     check_profile(2);
     drain(c);
 
-    // flush of a circuit in early-discard mode: the rest of the frame counts as mid-frame
+    // flush of a circuit in early-discard mode, which keeps that mode
     c = 603;
     assign_profile(c, 1);
     $display("cases: flush during early discard");
@@ -3595,6 +4208,19 @@ module cqm_tb;
     read_delay_pairs = 0;
     enq_pulses = 0;
     sent_results = 0;
+    port_seq = 1;
+    model_seq = 0;
+    worst_enq_latency = 0;
+    init_test_mode = 0;
+    hub_outlives_reset = 0;
+    hub_drops_stale = 0;
+    hub_pause_beat = -1;
+    hub_paused = 0;
+    stale_start = 0;
+    stale_took_last = 0;
+    stale_taken = 0;
+    stale_first_edge = -1;
+    stale_last_edge = -1;
     hsel_d = 0;
     haddr_d = 0;
     htrans_d = 0;
