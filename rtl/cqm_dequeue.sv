@@ -63,6 +63,7 @@ module cqm_dequeue (
     // Read data pin stage
     logic        response_take;
     logic        response_valid;
+    logic        response_drop;
     logic [71:0] response_data;
     logic [7:0]  byte_parity;
 
@@ -167,16 +168,20 @@ module cqm_dequeue (
     end
 
     // Take read beats at the pin while the buffer can hold them, counting
-    // the beat in the pin register and one more taken at this edge
+    // the beat in the pin register and one more taken at this edge. While the
+    // tables are cleared after a reset the block takes and drops beats, which
+    // can only be the rest of reads requested before the reset.
     assign response_take = br_rsp_valid & br_rsp_ready;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             br_rsp_ready <= 1'b0;
+            response_drop <= 1'b1;
             response_valid <= 1'b0;
         end else begin
-            br_rsp_ready <= init_done & (({1'b0, stored} + {4'd0, response_valid} + {4'd0, br_rsp_ready}) <= 5'd13);
-            response_valid <= response_take;
+            br_rsp_ready <= !init_done | (({1'b0, stored} + {4'd0, response_valid} + {4'd0, br_rsp_ready}) <= 5'd13);
+            response_drop <= !init_done;
+            response_valid <= response_take & !response_drop;
         end
     end
 

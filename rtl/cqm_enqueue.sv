@@ -199,6 +199,7 @@ module cqm_enqueue #(
     logic             d_head_set;
     logic [10:0]      d_cell;
     logic             d_eof;
+    logic             d_queued;
     logic             d_clp;
     logic             d_link_write;
     logic             d_splice;
@@ -531,8 +532,8 @@ module cqm_enqueue #(
         if (flush) begin
             next.depth = 11'd0;
             next.open_count = 10'd0;
-            if (current.in_frame) begin
-                next.mode = PURGED;
+            if (current.in_frame & (current.mode == ACCEPTING)) begin
+                next.mode = current.not_purgeable ? FALL_BACK : PURGED;
             end
         end
         if (r_command & (r_op == OP_SET_PROFILE) & ~sent & profile_in_range) begin
@@ -572,7 +573,7 @@ module cqm_enqueue #(
             d_ahead <= 1'b0;
             deq_res_valid <= 1'b0;
             deq_res_sent <= 1'b0;
-            sch_enq_valid <= 1'b0;
+            d_queued <= 1'b0;
             push_en <= 1'b0;
         end else begin
             d_valid <= r_valid;
@@ -594,7 +595,7 @@ module cqm_enqueue #(
             d_ahead <= r_ahead;
             deq_res_valid <= r_dequeue;
             deq_res_sent <= r_dequeue & sent;
-            sch_enq_valid <= r_enqueue & queue;
+            d_queued <= r_enqueue & queue;
             push_en <= r_enqueue & ~queue & r_has_cell;
         end
     end
@@ -617,8 +618,6 @@ module cqm_enqueue #(
     assign deq_res_cell = d_head.index;
     assign deq_res_eof = d_head.eof;
     assign deq_res_empty = d_decision.depth == 11'd0;
-    assign sch_enq_circuit = d_circuit;
-    assign sch_enq_eof = d_eof;
     assign push_cell = d_cell;
 
     // Forward link fields of the operation one ahead, unless this one set the
@@ -657,6 +656,7 @@ module cqm_enqueue #(
             splice_first <= 11'd0;
             ev_valid <= 1'b0;
             ev_occupancy_up <= 1'b0;
+            sch_enq_valid <= 1'b0;
             ev_start_discard <= 1'b0;
             ev_mid_discard <= 1'b0;
             cmd_done <= 1'b0;
@@ -673,8 +673,9 @@ module cqm_enqueue #(
             link_wr_clp <= d_clp;
             splice_en <= d_splice;
             splice_first <= first_cell;
-            ev_valid <= sch_enq_valid | d_start_discard | d_mid_discard | deq_res_sent | d_splice;
-            ev_occupancy_up <= sch_enq_valid;
+            ev_valid <= d_queued | d_start_discard | d_mid_discard | deq_res_sent | d_splice;
+            ev_occupancy_up <= d_queued;
+            sch_enq_valid <= d_queued;
             ev_start_discard <= d_start_discard;
             ev_mid_discard <= d_mid_discard;
             cmd_done <= d_command;
@@ -690,6 +691,10 @@ module cqm_enqueue #(
     assign link_wr_next = l_decision.tail;
     assign splice_last = l_old_tail;
     assign splice_count = {1'b0, l_removed};
+
+    // Enqueue events leave from L, like dequeue results, in operation order
+    assign sch_enq_circuit = l_circuit;
+    assign sch_enq_eof = link_wr_eof;
 
     assign ev_profile = l_decision.profile;
     assign ev_occupancy_down = l_removed;
