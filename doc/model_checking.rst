@@ -75,6 +75,12 @@ state does not expect is an error.
 Arriving cells are user data (PTI 0) with CLP 0 or 1, the last cell of a frame
 (PTI 1), OAM cells (PTI 4), and user data with a payload error.
 
+A flush frees every queued cell of its circuit. A circuit inside a frame in
+accepting mode then goes to purged mode when the open frame is purgeable and to
+fall-back mode when it is not, so a frame that has begun to leave still gets
+its end-of-frame cell queued. Every other mode is kept (*Cell queue manager
+interface*, section Context commands). Both models apply this rule.
+
 The model checks these properties after every step:
 
 - Every buffer cell has exactly one owner: never used, on the free list,
@@ -85,9 +91,13 @@ The model checks these properties after every step:
   order with the right end-of-frame bits, and the last-frame tail ends the
   last complete frame.
 - Frames leave intact. A cell that continues a frame follows an open output
-  frame, only the end-of-frame cell may follow a discarded cell, and an output
+  frame, and only the end-of-frame cell may follow a discarded cell. An output
   frame may stay without its end-of-frame cell only when that cell found no
-  buffer or a flush cut the frame.
+  buffer, or in the waived case below. So after a flush a frame that has begun
+  to leave must still end with its own end-of-frame cell before the next
+  frame's first cell leaves. The end-of-frame cell of a fall-back frame whose
+  queued cells were all flushed before any of them left may leave on its own,
+  and the receiver drops it as a one-cell frame with a bad CRC.
 - A purge never removes an OAM or RM cell, and ingress never writes a cell
   that still waits for its read.
 - Nothing deadlocks. Traffic may stop at any step, after which the scheduler
@@ -98,7 +108,21 @@ Three things were cut to keep the state space small: the CLP bit in the link
 word (CLP still sets the threshold), the frame identity of a continuing cell
 (the model checks that it continues an open frame, not which one), and a second
 staged enqueue. The counters, profile changes, context reads, parity errors and
-resets take no part in the protocol and are left out.
+resets take no part in the protocol and are left out. Without the counters,
+early-discard mode behaves exactly as purged mode, so the model holds it as
+purged mode. This keeps the run at 7.7 million states, against 11.5 million
+with the two modes apart.
+
+A flush can still lose an end-of-frame cell, and the output check waives this
+case. When a frame has begun to leave and its end-of-frame cell is already
+queued, the frame is no longer open at the input, and the flush frees that cell
+with the rest of the queue. The receiver then joins the frame's sent cells to
+the next frame. The interface defines this outcome (*Cell queue manager
+interface*, section Context commands), so the check waives it. The constant
+``WAIVE_FLUSHED_QUEUED_END`` holds the waiver, and ``make -C model waivers``
+runs the model without it. That run stopped after 190,402 states with this
+case: A1 (0) and A2 (1) are queued, A1 leaves, a flush frees A2, and the next
+frame's first cell leaves after A1.
 
 Pipeline model
 --------------
@@ -154,9 +178,10 @@ checks these properties:
 - After every edge each buffer cell has exactly one owner: free, ingress,
   queued (walked through the tables) or egress. A splice describes one chain
   from its first to its last cell.
-- A frame cut by early discard or a purge leaves none of its cells queued,
-  and the end-of-frame cell of a fall-back frame is queued unless it is short
-  of buffer.
+- A frame cut by early discard, a purge or a flush leaves none of its cells
+  queued, and the end-of-frame cell of a fall-back frame is queued unless it
+  is short of buffer. This holds for a frame that a flush left in fall-back
+  mode as well.
 - An enqueue request waits at most one cycle and a flush at most three, and
   no state lacks a successor.
 - No garbage value is used.
@@ -180,9 +205,10 @@ Left out, to keep the run within five minutes:
 Results
 -------
 
-The run below was made with ``make -C model``, started on 2026-12-20 at 01:16 UTC,
-with Rumur 2025.02.02 and four threads. Both models were compiled and run in
-5 minutes in all.
+The run below was made with ``make -C model``, started on 2026-12-20 at 05:46
+UTC, with Rumur 2025.02.02 and four threads. Both models were compiled and run
+in 5 minutes in all. The times are wall-clock times on a machine that was also
+running other jobs.
 
 .. list-table::
    :header-rows: 1
@@ -193,15 +219,19 @@ with Rumur 2025.02.02 and four threads. Both models were compiled and run in
      - Time
      - Result
    * - ``cqm_pipeline.m``
-     - 2,726,878
-     - 12,052,274
-     - 100 s
+     - 2,958,514
+     - 12,827,814
+     - 112 s
      - No error found
    * - ``cqm_ops.m``
-     - 6,410,848
-     - 33,214,053
-     - 85 s
+     - 7,662,334
+     - 39,402,971
+     - 94 s
      - No error found
+
+With the earlier flush rule, which always left purged mode, and its looser
+output check, the models had 2,726,878 and 6,410,848 states. The present rule
+adds 8% to the pipeline model and 20% to the operation model.
 
 The pipeline model found no case in which the plan's bypasses are not enough.
 
@@ -232,6 +262,11 @@ These rules follow from the models and bind the RTL.
    cell. A purge by the second then takes the first cell of its frame from
    the first's link write, which is still in W or lands on the read edge. The
    third bypass covers it, and the pipeline model generates this case.
+8. A flush chooses between purged and fall-back mode by the not-purgeable
+   flag, which a dequeue one or two operations ahead may have just set. The
+   flush takes the flag through the same bypasses as an enqueue, and the
+   pipeline model checks it against a dequeue at every distance that its
+   rates allow.
 
 Counterexamples
 ---------------
@@ -239,9 +274,11 @@ Counterexamples
 Each rule or bypass below was taken out in a variant, and the variant stopped
 with the error shown. The findings named are those of *Design review*. Each
 trace is written out as a bench case in
-``tests/cases/model_counterexamples.rst``. All ten variants failed as expected
-in a run of ``make -C model counterexamples -j4 THREADS=1`` that took 2 minutes
-42 seconds.
+``tests/cases/model_counterexamples.rst``. All eleven variants failed as
+expected with the flush rule above. The first ten failed with the errors shown
+in a run of ``make -C model counterexamples -j4 THREADS=1`` that took
+3 minutes 4 seconds. ``FLUSH_KEEPS_FRAME_END`` failed after 160,523 states in a
+run of its own with four threads that took 13 seconds.
 
 .. list-table::
    :header-rows: 1
@@ -293,13 +330,19 @@ in a run of ``make -C model counterexamples -j4 THREADS=1`` that took 2 minutes
      - MC8
    * - Operation, ``OAM_MOVES_LAST_FRAME_TAIL`` (finding 3)
      - An OAM cell queued between frames leaves the last-frame tail behind it.
-     - Last-frame tail does not end the last complete frame
+     - Undefined last-frame tail used
      - MC9
    * - Operation, ``RETURN_AFTER_READ``
      - A sent cell is returned with the dequeue result, reused, and written by
        ingress before the hub has read it.
      - Cell written again before it was read
      - MC10
+   * - Operation, ``FLUSH_KEEPS_FRAME_END``
+     - A1 (0) of an open frame has left. The flush leaves the circuit in
+       purged mode whatever the frame's state, so the frame's end-of-frame
+       cell is discarded and the next frame's first cell leaves after A1.
+     - Frame left without its end-of-frame cell
+     - MC11
 
 Finding 4, a purge run as an operation of its own, is not reproduced.
 Both models decide the purge within the discarding enqueue's pass, as the

@@ -12,9 +12,13 @@ RUMURFLAGS = --threads $(THREADS) --deadlock-detection stuck --pack-state off
 # Rules that can be taken out of each model; each variant must fail
 PIPELINE_VARIANTS = BYPASS_R_RETIRED BYPASS_D_LINK BYPASS_L_LINK BYPASS_L_RETIRED_WRITE \
                     PURGE_FIRST_FROM_HEAD HEAD_EOF_MOVES_WITH_HEAD
-OPS_VARIANTS = PURGE_FIRST_FROM_HEAD OAM_BLOCKS_PURGE OAM_MOVES_LAST_FRAME_TAIL RETURN_AFTER_READ
+OPS_VARIANTS = PURGE_FIRST_FROM_HEAD OAM_BLOCKS_PURGE OAM_MOVES_LAST_FRAME_TAIL RETURN_AFTER_READ \
+               FLUSH_KEEPS_FRAME_END
 
-.PHONY: all check counterexamples clean FORCE
+# Checks that a model waives; each must fail once its waiver is taken out
+OPS_WAIVERS = WAIVE_FLUSHED_QUEUED_END
+
+.PHONY: all check counterexamples waivers clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -57,6 +61,8 @@ $(BUILD)/variant-ops-%.c: VARIANTFLAGS = --threads $(THREADS)
 
 counterexamples: $(foreach v,$(PIPELINE_VARIANTS),$(BUILD)/pipeline-$(v).trace) \
                  $(foreach v,$(OPS_VARIANTS),$(BUILD)/ops-$(v).trace)
+
+waivers: $(foreach v,$(OPS_WAIVERS),$(BUILD)/ops-$(v).trace)
 
 $(BUILD)/pipeline-%.m: cqm_pipeline.m | $(BUILD)
 	sed 's/^  $*: true;/  $*: false;/' $< > $@

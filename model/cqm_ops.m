@@ -15,6 +15,11 @@ const
   OAM_BLOCKS_PURGE: true;
   OAM_MOVES_LAST_FRAME_TAIL: true;
   RETURN_AFTER_READ: true;
+  FLUSH_KEEPS_FRAME_END: true;
+
+  -- The output check waives a flush that frees the queued end-of-frame cell of
+  -- a frame already partly sent, because the interface frees every queued cell.
+  WAIVE_FLUSHED_QUEUED_END: true;
 
 type
   Circuit: scalarset(2);
@@ -72,12 +77,14 @@ type
     oam: boolean;
     first: boolean;
     gap: boolean;
+    lone_ok: boolean;
     end_ok: boolean;
   end;
 
   FrameWatch: record
     output_open: boolean;
     output_cut_ok: boolean;
+    input_flushed: boolean;
   end;
 
   Expected: record
@@ -136,6 +143,14 @@ begin
   endif;
   if !f.in_frame | f.mode != ACCEPTING then
     undefine f.not_purgeable;
+  endif;
+
+  -- Early discard is held as purged mode. The two differ only in the counters,
+  -- which this model leaves out.
+  if f.in_frame then
+    if f.mode = EARLY_DISCARD then
+      f.mode := PURGED;
+    endif;
   endif;
 end;
 
@@ -298,7 +313,7 @@ begin
       assert w.output_cut_ok "frame left without its end-of-frame cell";
     endif;
     if !info.first then
-      assert w.output_open "cell sent without the start of its frame";
+      assert w.output_open | info.lone_ok "cell sent without the start of its frame";
       assert !info.gap | info.eof "only the end-of-frame cell may follow a discarded cell";
     endif;
     w.output_open := !info.eof;
@@ -389,6 +404,7 @@ begin
       if !r.oam then
         cell_info[r.cell].first := a.opens;
         cell_info[r.cell].gap := fall_back;
+        cell_info[r.cell].lone_ok := fall_back & w.input_flushed;
         cell_info[r.cell].end_ok := false;
       endif;
     else
@@ -404,6 +420,13 @@ begin
     endif;
     t.frame := a.frame;
     Normalize(t);
+
+    -- a flush may leave the end of a fall-back frame without any of its cells queued
+    if !a.frame.in_frame | a.frame.mode != FALL_BACK then
+      undefine w.input_flushed;
+    elsif !fall_back then
+      w.input_flushed := false;
+    endif;
     for i: Position do
       if i >= e.depth then
         undefine e.cells[i];
@@ -452,8 +475,25 @@ begin
 end;
 
 procedure DoFlush(c: Circuit);
+var
+  ended: boolean;
 begin
-  alias t: context_table[c]; e: expected[c] do
+  alias t: context_table[c]; e: expected[c]; w: watch[c] do
+    -- excuse an output frame whose last queued cell the flush frees
+    ended := false;
+    for i: Position do
+      if i < e.depth & w.output_open & !ended then
+        alias info: cell_info[e.cells[i]] do
+          if !info.oam then
+            if info.end_ok | (info.eof & WAIVE_FLUSHED_QUEUED_END) then
+              w.output_cut_ok := true;
+            endif;
+            ended := info.end_ok | info.eof;
+          endif;
+        endalias;
+      endif;
+    endfor;
+
     if t.depth > 0 then
       Splice(t.head, t.tail, t.depth);
     endif;
@@ -461,11 +501,23 @@ begin
     t.open_count := 0;
     e.depth := 0;
     undefine e.cells;
+
+    -- keep the end of an open frame that is no longer purgeable
     if t.frame.in_frame then
-      t.frame.mode := PURGED;
+      if !FLUSH_KEEPS_FRAME_END then
+        t.frame.mode := PURGED;
+      elsif t.frame.mode = ACCEPTING then
+        if t.frame.not_purgeable then
+          t.frame.mode := FALL_BACK;
+        else
+          t.frame.mode := PURGED;
+        endif;
+      endif;
     endif;
-    if watch[c].output_open then
-      watch[c].output_cut_ok := true;
+    if t.frame.in_frame & t.frame.mode = FALL_BACK then
+      w.input_flushed := true;
+    else
+      undefine w.input_flushed;
     endif;
     Normalize(t);
   endalias;

@@ -251,6 +251,24 @@ begin
 end;
 
 
+-- A flush leaves an open frame as a partial discard would
+function FlushedFrame(f: FrameState): FrameState;
+var
+  g: FrameState;
+begin
+  g := f;
+  if f.in_frame & f.mode = ACCEPTING then
+    if f.not_purgeable then
+      g.mode := FALL_BACK;
+    else
+      g.mode := PURGED;
+    endif;
+  endif;
+  NormalizeFrame(g);
+  return g;
+end;
+
+
 -- Reference: one operation at a time
 
 procedure ReferenceEnqueue(r: Request);
@@ -341,9 +359,7 @@ begin
     endfor;
     q.depth := 0;
     q.open_count := 0;
-    if q.frame.in_frame then
-      q.frame.mode := PURGED;
-    endif;
+    q.frame := FlushedFrame(q.frame);
     NormalizeReference(q);
   endalias;
 end;
@@ -590,9 +606,7 @@ begin
     endif;
     x.result.decision.depth := 0;
     x.result.decision.open_count := 0;
-    if x.context.decision.frame.in_frame then
-      x.result.decision.frame.mode := PURGED;
-    endif;
+    x.result.decision.frame := FlushedFrame(x.context.decision.frame);
   endswitch;
 
   Normalize(x.result);
