@@ -137,3 +137,58 @@ that covers it, with the testbench's runs in code font.
      - The occupancy count is 12 bits.
      - ``registers``, filling the whole buffer under one profile with the
        scheduler stalled.
+
+Second review
+-------------
+
+A second review read the plan against the requirements and worked five cases
+through it. Three held, and were fixed in the interface, the RTL and the
+reference model. The other two were already handled: the AHB slave never
+raises a new request while the old one or its acknowledge is high, since the
+request is not reset by ``hresetn``, and an end-of-frame cell that meets the
+limit in a frame that is not purgeable is queued by the fall-back rule. Both
+have a directed test (``resets`` and ``discard``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - Circuit 7 holds one cell. A dequeue empties it, and an enqueue on
+       circuit 7 enters the pipeline one cycle later. Its event and the
+       dequeue's "queue now empty" result pulse in the same cycle, and a
+       scheduler that takes the event first marks the circuit idle while it
+       holds a cell.
+     - Serious
+     - Enqueue events leave from the same stage as dequeue results, in
+       operation order, so the two never pulse together.
+     - ``races``, an enqueue swept from 3 cycles before to 9 after the
+       emptying dequeue. Every run checks the order and a port-order count.
+   * - 14
+     - ``rst_n`` alone falls while three of seven beats of a read have been
+       received. The hub is not reset and offers the other four after
+       initialization, where they become the first beats of the next cell.
+     - Serious
+     - ``br_rsp_ready`` is high during the 512 clearing cycles and the beats
+       taken then are dropped. The hub must finish or drop every earlier read
+       by then.
+     - ``resets``, with a hub that offers the rest of one or two reads at
+       delays up to 507 cycles after the release, or drops them.
+   * - 15
+     - A frame's first cell has been sent and two more are queued when the
+       circuit is flushed. The flush leaves purged mode, so the frame's
+       end-of-frame cell is discarded, and the receiver joins the sent cell to
+       the next frame.
+     - Moderate
+     - A flush leaves an accepting frame in fall-back mode when it is not
+       purgeable, so its end-of-frame cell is still queued. The case in which
+       the end-of-frame cell was already queued when the flush came is
+       specified as a loss of both frames.
+     - ``discard``, a flush in each discard mode. Operation model, variant
+       ``FLUSH_KEEPS_FRAME_END``.
+
