@@ -472,27 +472,37 @@ read ports face south, and the middle row is not, so every read port faces the
 channel between the rows. Each link bank sits in one row, so both bytes of a
 link word are read side by side.
 
-The channel between the rows is about 200 um high. It holds the context
-pipeline in the west and centre and the free-list logic in the east, next to
-every read port. Every macro has pins on all four faces, so every macro keeps a
-60 um channel to its neighbours and to the north, west and east core edges, and
-the write ports and address pins are reached through those channels. The
-address-pin drivers are placed there, next to their pins.
+The channel between the rows is about 300 um high. It holds the context
+pipeline in the west and centre, the free-list logic in the east, next to
+every read port, and most of the register block. Every macro has pins on all
+four faces, so every macro keeps an 80 um channel to its neighbours and to the
+north, west and east core edges, and the write ports and address pins are
+reached through those channels. The address-pin drivers are placed there, next
+to their pins. The channel between columns 1 and 2 is the busiest: it holds the
+queue tables' read-address pins and the middle frame table's write-address
+pins, and carries the middle row's write data and the wires from the west of
+the south band into the pipeline. At 60 um it was short of vertical tracks once
+placement used the fitted wire RC (run 29).
 
 Across a row the macros take 2 x 683.10 + 2 x 455.30 = 2,276.8 um, and the
 channels at the west edge, between columns 1 and 2, between 3 and 4, and at the
-east edge take 4 x 60 = 240 um, so a row needs 2,516.8 um plus the spine. The
+east edge take 4 x 80 = 320 um, so a row needs 2,596.8 um plus the spine. The
 spine is the gap between columns 2 and 3 and takes what the outline leaves:
-2,751 - 2,517 = 234 um at 16 profiles and about 203 um at 8. The floorplan
-script derives it and fails if it is narrower than the 60 um channel that the
-macros beside it need. Down the height the taller link macros take
-60 + 446.5 + 200 + 446.5 + 60 = 1,213 um, which leaves about 620 um for the
-south band.
+2,701.1 - 2,596.8 = 104 um as built. The floorplan script derives it and fails
+if it is narrower than the 80 um channel that the macros beside it need. Down
+the height the taller link macros take 80 + 446.5 + 300 + 446.5 = 1,273 um
+below the north channel, which leaves about 516 um for the south band.
 
 The spine runs from the north edge, where the AHB, clock, reset and scan pins
 enter and the ``hclk`` side of the register block sits, down to the south band.
-The cell indices for ``bw_`` and ``br_`` come down from the channel through the
-spine.
+Its upper part, between the north row's macros, holds the rest of the register
+block. Its lower part, between the middle row's macros, carries the wires
+between the channel and the south band, such as the cell indices for ``bw_``
+and ``br_``, and holds no logic: it has a soft placement blockage. The register
+block is 70% of the cells, and when the channel was 200 um high it spilled
+down the lower spine into the south band, so that its own nets crowded the
+point where the lower spine opens into the channel (runs 04 to 11). The taller
+channel and the blockage keep it above that point (runs 17 and 22).
 
 The south band holds the hub-bus staging under its pins, in the hub's order
 from west to east: buffer writer, buffer reader, ingress staging and egress
@@ -584,7 +594,8 @@ the whole RTL gave 19,828 cells at 16 profiles, and the profile count was then
 set to the allowed maximum of 24, which gives 26,136 cells (see Size by unit).
 The measured 26,136 cells replace the planned 34,000 as the block's size;
 nothing is added to reach the plan. The outline is derived from this synthesis
-(run 03): a core of 2,700.7 x 1,800.6 um with a spine of 183 um.
+(run 03): a core of 2,700.7 x 1,800.6 um. Run 37 derives 2,701.1 x 1,800.6 um
+from the synthesis of the present RTL, with a spine of 104 um.
 
 The block is one level, so the whole 3% applies between its supply pins and its
 cells. The eight SRAMs take 8 x 4 mW = 32 mW, or 17.8 mA at 1.80 V. The

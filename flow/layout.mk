@@ -5,8 +5,8 @@ export LAYOUT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 # Floorplan
 export FLOORPLAN_UTILIZATION = 0.46
 export FLOORPLAN_ASPECT = 1.5
-export FLOORPLAN_CHANNEL = 60
-export FLOORPLAN_ROW_CHANNEL = 200
+export FLOORPLAN_CHANNEL = 80
+export FLOORPLAN_ROW_CHANNEL = 300
 export FLOORPLAN_NETLIST = $(RESULTS_DIR)/1_2_yosys.v
 export FLOORPLAN_LIBS = $(SLOW_LIB_FILES)
 export PRE_FLOORPLAN_TCL = $(LAYOUT_DIR)/outline.tcl
@@ -23,9 +23,12 @@ export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 
 # Placement
-# Routability mode stays off: the macro channels carry soft blockages instead,
-# and the cells fill only a fifth of the free rows.
-export PLACE_DENSITY = 0.50
+# Routability mode stays off: the macro channels and the lower spine carry soft
+# blockages instead, and the cells fill only a fifth of the free rows. A site
+# of padding on each side of every cell keeps the register block's pins apart
+# where it is densest, next to the spine.
+export PLACE_DENSITY = 0.55
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/global_place_hook.tcl

@@ -34,10 +34,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Keep logic out of the 60 um channels
+# Keep logic out of the 60 um channels and the lower spine
 # The placer fills the narrow channels between SRAMs, and global routing then
-# overflows at their mouths, so they take soft blockages. The channel between
-# the rows and the spine stay open for the pipeline and the register block.
+# overflows at their mouths, so they take soft blockages. The lower spine,
+# between the middle row's macros, is kept for the wires between the channel
+# and the south band: left open, it takes the overflow of the register block,
+# whose own nets then crowd its mouth. The channel between the rows and the
+# upper spine stay open for the pipeline and the register block.
 lassign $floorplan_core core_x0 core_y0 core_x1 core_y1
 lassign $floorplan_spine spine_x0 spine_x1
 set channels {}
@@ -54,6 +57,9 @@ foreach row {north middle} {
   lappend channels [list $x1 $y0 $core_x1 $y1]
 }
 set north_top [lindex [dict get $rows north 0] 3]
+set middle [dict get $rows middle]
+lappend channels [list $spine_x0 [expr {min([lindex [dict get $middle 1] 1], [lindex [dict get $middle 2] 1])}] \
+  $spine_x1 [expr {max([lindex [dict get $middle 1] 3], [lindex [dict get $middle 2] 3])}]]
 lappend channels [list $core_x0 $north_top $spine_x0 $core_y1]
 lappend channels [list $spine_x1 $north_top $core_x1 $core_y1]
 foreach channel $channels {
