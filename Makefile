@@ -301,3 +301,6 @@ scan-shift: $(RESULTS)/3_place_gp.def
 reset-xcheck:
 	$(call progress,four-state run of the RTL through reset)
 	$(PYTHON) scripts/reset_xcheck.py --sim "$(SIM)" --design design.json --work $(BUILD)/reset_xcheck
+
+# Sign-off, hand-off views and checks of the final layout
+include flow/signoff.mk
