@@ -47,7 +47,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	$(ORFS_TOOLS)
 
 # Files that every stage of the flow reads
-FLOW_CONFIG := flow/config.mk flow/layout.mk flow/stage_inputs.py tools/tools.mk $(PLATFORM)/inputs.sha256
+FLOW_CONFIG := flow/config.mk flow/layout.mk flow/layer_rc.tcl flow/stage_inputs.py tools/tools.mk $(PLATFORM)/inputs.sha256
 
 # Hook variables of each stage, by name
 SYNTH_HOOKS := %SYNTH_TCL PLATFORM_TCL
@@ -304,3 +304,6 @@ reset-xcheck:
 
 # Sign-off, hand-off views and checks of the final layout
 include flow/signoff.mk
+
+# Setup slack by stage and wire estimates against extraction
+include flow/correlation.mk

@@ -13,7 +13,7 @@ read_db $results/3_3_place_gp.odb
 # A name that matches nothing shows as a warning in this step's log, which the
 # Makefile reads after the step.
 read_sdc $::env(CONSTRAINTS_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
 # Check the constraints

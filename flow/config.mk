@@ -23,6 +23,9 @@ export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/macros/$(sram).
 export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/macros/$(sram)_TT_1p8V_25C.lib)
 export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/macros/$(sram).gds)
 
+# Estimate wires with the layer RC fitted to extraction
+export LAYER_PARASITICS_FILE = $(DESIGN_HOME)/flow/layer_rc.tcl
+
 # Repair at the slow and fast corners
 export CORNERS = slow fast
 
