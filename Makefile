@@ -24,8 +24,9 @@ LOGS := $(FLOW)/logs
 STAMPS := $(FLOW)/stamps
 SIGNOFF := signoff run signoff/$(TOP).toml -j $(THREADS)
 
-# Checks of the sign-off command that CI runs before the flow
-CI_SIGNOFF_CHECKS := lock,design,bench,mutants
+# Checks of the sign-off command that CI runs before the flow; coverage
+# joined at RTL freeze
+CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 
 # Read the RTL's file list from design.json
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

@@ -601,6 +601,15 @@ The block is one level, so the whole 3% applies between its supply pins and its
 cells. The eight SRAMs take 8 x 4 mW = 32 mW, or 17.8 mA at 1.80 V. The
 standard cells' share comes from the activity of the sustained workload.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``33b370c``. Its synthesis gives 26,350 cells, and
+the floorplan script derives from it a die of 2,721.36 x 1,822.40 um
+(4.959 mm2) with a core of 2,701.12 x 1,800.64 um at 46.00% utilization. The
+outline joins the locked limits from here on. A later change to the RTL needs
+a reason from a report, a review or a failing test, given in its commit.
+
 Measured results
 ----------------
 
