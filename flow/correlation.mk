@@ -1,6 +1,6 @@
 # Correlation with the extracted layout
 
-.PHONY: endpoint-slack correlation rc-fit record-slack
+.PHONY: endpoint-slack correlation rc-fit record-slack signoff-margins
 
 # Threads of each timing session, fixed so that it runs beside the flow
 CORRELATION_THREADS := 4
@@ -63,6 +63,21 @@ record-slack:
 		test -s $(SLACK_DIR)/$$table.csv || { echo "record-slack: no $(SLACK_DIR)/$$table.csv; run make correlation first"; exit 1; }; \
 	done
 	@mkdir -p runs/slack/$(RUN)
-	@for table in $(SLACK_TABLES); do gzip -9 -n -c $(SLACK_DIR)/$$table.csv > runs/slack/$(RUN)/$$table.csv.gz; done
+	@for table in $(SLACK_TABLES) $(if $(wildcard $(SLACK_DIR)/signoff.csv),signoff); do gzip -9 -n -c $(SLACK_DIR)/$$table.csv > runs/slack/$(RUN)/$$table.csv.gz; done
 	$(call progress,tables of $(FLOW) recorded as run $(RUN))
 	@ls -l runs/slack/$(RUN)
+
+# Setup slack on the sign-off command's own extraction at the slow corner,
+# which uses the maximum RC rules, as the sign-off reference of the margins
+SIGNOFF_SPEF ?= $(BUILD)/signoff/$(TOP)/parasitics/ss_100C_1v60.spef
+
+signoff-margins:
+	$(call progress,setup slack of $(FLOW) on the sign-off extraction)
+	@test -s $(SIGNOFF_SPEF) || { echo "signoff-margins: no $(SIGNOFF_SPEF); run the sign-off command first"; exit 1; }
+	@for stage in place cts grt; do test -s $(SLACK_DIR)/$$stage.csv || { echo "signoff-margins: no $(SLACK_DIR)/$$stage.csv; run make endpoint-slack first"; exit 1; }; done
+	ENDPOINT_STAGE=final ENDPOINT_CSV=$(SLACK_DIR)/signoff.csv ENDPOINT_SDC=$(ENDPOINT_SDC) ENDPOINT_SPEF=$(SIGNOFF_SPEF) \
+	RESULTS_DIR=$(RESULTS) SLOW_LIBS="$(SLOW_LIBS)" LAYER_RC=$(LAYER_RC) \
+	$(ROUTER_EXE) -threads $(CORRELATION_THREADS) -exit flow/endpoint_slack.tcl > $(SLACK_DIR)/signoff.log 2>&1 \
+		|| { tail -5 $(SLACK_DIR)/signoff.log; exit 1; }
+	@grep -h '^endpoint_slack: .* endpoints' $(SLACK_DIR)/signoff.log
+	$(PYTHON) scripts/stage_margins.py --current $(SLACK_DIR) --records $(SLACK_RECORDS) $(if $(RUN),--current-name $(RUN))

@@ -19,7 +19,11 @@ read_sdc $results/$name.sdc
 # Set the parasitics as the flow does after this stage
 proc annotate {stage results name} {
   if {$stage eq "final"} {
-    read_spef $results/6_final.spef
+    if {[info exists ::env(ENDPOINT_SPEF)] && $::env(ENDPOINT_SPEF) ne ""} {
+      read_spef $::env(ENDPOINT_SPEF)
+    } else {
+      read_spef $results/6_final.spef
+    }
     return
   }
   source $::env(LAYER_RC)

@@ -12,6 +12,7 @@ from pathlib import Path
 
 STAGES = ["place", "cts", "grt"]
 FINAL = "final"
+SIGNOFF = "signoff"
 COLUMNS = ["endpoint", "slack_ns"]
 
 
@@ -53,14 +54,16 @@ def read_stage(folder, stage):
 
 
 def load_run(name, folder):
+    """A run's tables. Sign-off is the sign-off command's extraction where the
+    run has it (signoff.csv), else the flow's own (final.csv)."""
     folder = Path(folder)
     run = {"name": name, "folder": folder, "slack": {}}
-    for stage in STAGES + [FINAL]:
-        run["slack"][stage], checks, memory, digest = read_stage(folder, stage)
-        if stage == FINAL:
-            run["digest"] = digest
-            run["checks"] = checks
-            run["memory"] = memory
+    reference = SIGNOFF if any((folder / f"{SIGNOFF}{suffix}").is_file() for suffix in (".csv", ".csv.gz")) else FINAL
+    run["reference"] = reference
+    for stage in STAGES:
+        run["slack"][stage] = read_stage(folder, stage)[0]
+    run["slack"][FINAL], run["checks"], run["memory"], run["digest"] = read_stage(folder, reference)
+    print(f"  run {name}: sign-off slack from {reference}.csv")
     return run
 
 
