@@ -66,13 +66,42 @@ Test
 ----
 
 The block has eight scan chains from ``scan_in[i]`` to ``scan_out[i]``, each
-of 874 flops in the placed design of run 03. Chain 0 starts with the ``hclk``
+of 874 or 875 flops in run 37. Chain 0 starts with the ``hclk``
 flops and passes to ``clk`` flops through a lockup latch. ``test_mode``
 bypasses the core reset synchronizer and opens the clock gates.
+
+Hub and software obligations
+----------------------------
+
+The hub must deliver or drop every beat of a read requested before ``rst_n``
+falls within 514 ``clk`` cycles after ``rst_n`` rises. The block takes and
+drops beats during that time, so a hub that is not reset with the block can
+finish its reads. Software should flush a circuit that carries traffic only
+when the circuit is taken down, since a flush that removes the queued
+end-of-frame cell of a frame that has begun to leave joins that frame to the
+next one at the receiver.
 
 Hand-off views
 --------------
 
-The GDS, LEF, Liberty for each corner, the netlist, SPEF and SDC are written
-by the Makefile once the block is routed. They have not been built yet: the
-flow of this release stops after global placement.
+``make views`` writes the views into ``build/views`` from the final layout and
+the parasitics that the sign-off command extracts, so it runs after
+``make signoff``.
+
+========================== ==================================================
+File                       Contents
+========================== ==================================================
+``cqm.gds``                Final layout with the SRAMs
+``cqm.lef``                Abstract, every layer that the block uses blocked
+``cqm_ss_100C_1v60.lib``   Timing model at ss, 1.60 V, 100 C
+``cqm_ff_n40C_1v95.lib``   Timing model at ff, 1.95 V, -40 C
+``cqm.v``                  Final netlist
+``cqm_<corner>.spef``      Extracted parasitics at each corner
+``cqm.sdc``                Functional constraints
+========================== ==================================================
+
+Each timing model is written in a session that loads only its own corner,
+from constraints without driving cells, so that the chip adds its own. The
+models leave out the bounds between ``clk`` and ``hclk`` inside the block.
+The SRAMs have a typical timing view only, so every figure through an SRAM is
+an estimate at both corners.

@@ -141,6 +141,46 @@ at the spine's mouth, against the rule of starting only with none; the
 router ended each with no violation. Cells are
 counted in the synthesized netlist, buffers and ties aside.
 
+Runs 12 to 37 tried floorplan and placement changes against the congestion
+at the spine's mouth, each taken to global routing or further. WNS and hold
+are those of the global routing step after its repair, at both corners,
+except where marked p (after global placement, before repair). Overflow is the
+number of tracks over the adjusted capacity that global routing left, or for a
+failed run the total in its final congestion report. All have 26,350 cells
+and a die of 4.96 mm2.
+
+===== ========================================================== ======================== ========== ========== ========= ========= ====
+Run   Change                                                     Stage reached            WNS (ns)   TNS (ns)   Hold (ns) Overflow  DRC
+===== ========================================================== ======================== ========== ========== ========= ========= ====
+12    run 11's flow, row channel 300 um                          global routing           0.864      0          0.105     33
+13    12, register block in a region (channel, upper spine)      global routing, failed   -9.753 p   -627.7 p   -0.285 p  8,614
+14    12, register block, pipeline and free list in the region   global routing, failed   -0.154 p   -0.215 p   0.031 p   2,406
+15    12, density 0.65                                           global routing           0.537      0          0.080     27
+16    15, soft blockage over the lower spine                     global routing           1.201      0          0.104     30
+17    16, density 0.55                                           global routing           0.796      0          0.101     49
+18    16, routability-driven placement                           global routing           1.201      0          0.104     30
+19    15, routability-driven placement                           global routing           0.537      0          0.080     27
+20    17, two sites of padding                                   global routing, failed   -14.821 p  -1,900 p   -0.063 p  1,386
+21    15, two sites of padding                                   global routing           0.300      0          0.109     21
+22    17, one site of padding                                    GDS                      0.884      0          0.100     6         0
+23    22, 100 global routing iterations                          global routing           0.884      0          0.100     6
+24    22, tree skew bounded to 0.15 ns                           global routing           0.948      0          0.101     4
+25    22, soft blockage in the channel above the mouth           global routing, failed   -8.515 p   -139.0 p   -0.362 p  666
+26    25, density 0.65                                           global routing           0.696      0          0.101     327
+27    22, one site of padding in detailed placement too          global routing           0.385      0          0.104     9
+28    22, density 0.50                                           global routing, failed   -8.957 p   -245.0 p   -0.382 p  1,314
+29    22 with the fitted layer RC                                GDS                      0.227      0          0.106     108       0
+30    29, placement not timing-driven                            global routing           0.366      0          0.107     29
+31    29, soft blockage under the west tables                    global routing, failed   -3.906 p   -211.3 p   0.002 p   719
+32    29 with the platform's RC (repeats 22)                     global routing           0.884      0          0.100     6
+33    29, 80 um macro channels                                   global routing           0.536      0          0.102     9
+34    29, 70 um macro channels                                   global routing, failed   -8.936 p   -611.7 p   -0.085 p  5,444
+35    33, placement not timing-driven                            global routing           0.513      0          0.101     89
+36    33, density 0.60                                           global routing, failed   -18.823 p  -327.5 p   -0.045 p  3,438
+37    ``a70ede9`` to ``4b39a08``: 33 as committed                GDS                      0.536      0          0.102     9         0
+===== ========================================================== ======================== ========== ========== ========= ========= ====
+
+
 The records below give the cause and fix of each run that decided something.
 
 - ``01_profile_count.rst``: size at the first full synthesis, and the
@@ -153,3 +193,5 @@ The records below give the cause and fix of each run that decided something.
   channel (runs 04 to 07).
 - ``07_first_signoff.rst``: the first routed layouts at sign-off, scan input
   buffers, hold in shift mode and the clock tree's cells (runs 07 to 11).
+- ``12_channel_logic.rst``: the register block above the spine's mouth, the
+  fitted layer RC and the 80 um macro channels (runs 12 to 37).
