@@ -188,41 +188,44 @@ if {[llength $ahb_flops] > [lindex $sizes 0]} {
   error "scan stitch: [llength $ahb_flops] hclk flops do not fit in one chain of [lindex $sizes 0]"
 }
 
-# Split the clk flops by location, chain 0 taking fewer behind the hclk flops
-set core_sizes [lreplace $sizes 0 0 [expr {[lindex $sizes 0] - [llength $ahb_flops]}]]
-set groups [split_by_location $core_flops $core_sizes]
-set chains {}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set order [lmap item [snake [lindex $groups $chain]] {lindex $item 2}]
-  if {$chain == 0} {
-    set order [concat [lmap item [snake $ahb_flops] {lindex $item 2}] $order]
-  }
-  lappend chains $order
-}
-
-# End no chain on a synchronizer's first stage
 set clock_by_inst {}
 foreach clock [dict keys $flops] {
   foreach item [dict get $flops $clock] {
     dict set clock_by_inst [lindex $item 2] $clock
   }
 }
-set chains [lmap order $chains {
+
+# Move the last flop that is no synchronizer's first stage to the end
+# A first stage may feed only its second stage in function, so it must not
+# drive a scan output port or the lockup latch, which no case analysis cuts.
+proc end_off_first_stage {order clock_by_inst} {
   set last [expr {[llength $order] - 1}]
   set index $last
   while {$index >= 0 && [first_stage [lindex $order $index] [dict get $clock_by_inst [lindex $order $index]]]} {
     incr index -1
   }
   if {$index < 0} {
-    error "scan stitch: every flop of a chain is a synchronizer's first stage"
+    error "scan stitch: every flop of a segment is a synchronizer's first stage"
   }
   if {$index != $last} {
-    puts "scan stitch: [[lindex $order $last] getName] is a first stage, [[lindex $order $index] getName] ends the chain"
-    set moved [lindex $order $index]
-    set order [concat [lreplace $order $index $index] [list $moved]]
+    puts "scan stitch: [[lindex $order $last] getName] is a first stage, [[lindex $order $index] getName] ends the segment"
+    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
   }
-  set order
-}]
+  return $order
+}
+
+# Split the clk flops by location, chain 0 taking fewer behind the hclk flops
+set core_sizes [lreplace $sizes 0 0 [expr {[lindex $sizes 0] - [llength $ahb_flops]}]]
+set groups [split_by_location $core_flops $core_sizes]
+set chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set order [end_off_first_stage [lmap item [snake [lindex $groups $chain]] {lindex $item 2}] $clock_by_inst]
+  if {$chain == 0 && [llength $ahb_flops] > 0} {
+    set head [end_off_first_stage [lmap item [snake $ahb_flops] {lindex $item 2}] $clock_by_inst]
+    set order [concat $head $order]
+  }
+  lappend chains $order
+}
 
 # Find the port's net, behind its port buffer if it has one
 proc port_net {name} {

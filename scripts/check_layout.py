@@ -539,12 +539,19 @@ def check_chains(netlist, chain_file):
     report("chain clocks", len(heads) == 1 and not problems,
            f"hclk flops head chain {heads}; " + ("; ".join(problems) if problems else "lockup latch from hclk to clk"))
 
+    # Neither a chain nor the segment before a lockup latch ends on a first stage
     ends = []
     for index, chain in enumerate(chains):
         last = next((e for e in reversed(chain) if netlist.kind(e) == "scan"), None)
         if last and netlist.first_stage(last):
             ends.append(f"chain {index} ends on {plain(last)}")
-    report("chain ends", not ends, "; ".join(ends) or "no chain ends on a synchronizer's first stage")
+        for position, element in enumerate(chain):
+            if netlist.kind(element) != "latch":
+                continue
+            before = next((e for e in reversed(chain[:position]) if netlist.kind(e) == "scan"), None)
+            if before and netlist.first_stage(before):
+                ends.append(f"chain {index} enters its lockup latch from {plain(before)}")
+    report("chain ends", not ends, "; ".join(ends) or "no chain or lockup latch follows a synchronizer's first stage")
 
     # The chain list agrees with the layout
     listed = {}

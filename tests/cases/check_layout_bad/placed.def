@@ -2,7 +2,8 @@
 # a 40 um channel, a middle-row macro with its read port facing south, hub pins
 # out of order, a scheduler pin below the channel, hclk on the west edge, a flop
 # without scan, unequal chains, a chain ending on a synchronizer's first stage,
-# and a met3 supply strap.
+# a lockup latch entered from a synchronizer's first stage, and a met3 supply
+# strap.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -12,7 +13,7 @@ DIEAREA ( 0 0 ) ( 2775180 1857760 ) ;
 ROW ROW_0 unithd 10120 10880 N DO 5989 BY 1 STEP 460 0 ;
 ROW ROW_1 unithd 10120 13600 FS DO 5989 BY 1 STEP 460 0 ;
 ROW ROW_674 unithd 10120 1844160 N DO 5989 BY 1 STEP 460 0 ;
-COMPONENTS 32 ;
+COMPONENTS 33 ;
     - u_enqueue.u_queue_lo.u_macro sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 70380 1364460 ) FS ;
     - u_enqueue.u_frame_lo.u_macro sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 793740 1364460 ) FS ;
     - u_freelist.u_link_b0_lo.u_macro sky130_sram_1kbyte_1rw1r_8x1024_8 + FIXED ( 1733740 1334540 ) FS ;
@@ -23,6 +24,7 @@ COMPONENTS 32 ;
     - u_freelist.u_link_b1_hi.u_macro sky130_sram_1kbyte_1rw1r_8x1024_8 + FIXED ( 2249400 685940 ) N ;
     - u_regs.request$_DFF_PN0_ sky130_fd_sc_hd__sdfrtp_1 + PLACED ( 1500000 1700000 ) N ;
     - scan_lockup_0 sky130_fd_sc_hd__dlxtn_1 + PLACED ( 1500000 1650000 ) N ;
+    - u_regs.u_acknowledge_sync.first_stage$_DFF_PN0_ sky130_fd_sc_hd__sdfrtp_1 + PLACED ( 1510000 1680000 ) N ;
     - u_ingress.c00$_DFF_PN0_ sky130_fd_sc_hd__sdfrtp_1 + PLACED ( 200000 100000 ) N ;
     - u_ingress.c01$_DFF_PN0_ sky130_fd_sc_hd__sdfrtp_1 + PLACED ( 210000 100000 ) N ;
     - u_ingress.c10$_DFF_PN0_ sky130_fd_sc_hd__sdfrtp_1 + PLACED ( 400000 100000 ) N ;
@@ -164,7 +166,7 @@ PINS 32 ;
         + LAYER met2 ( -70 -500 ) ( 70 500 )
         + FIXED ( 1713110 1857260 ) N ;
 END PINS
-SPECIALNETS 2 ;
+SPECIALNETS 3 ;
     - VDD ( PIN VDD ) ( * VPWR ) ( * vccd1 ) + USE POWER
       + ROUTED met1 480 + SHAPE FOLLOWPIN ( 10120 10880 ) ( 2765060 10880 )
       NEW met4 1600 + SHAPE STRIPE ( 37260 10880 ) ( 37260 1846880 )
@@ -182,8 +184,9 @@ NETS 32 ;
       ( u_enqueue.c50$_DFF_PN0_ CLK ) ( u_enqueue.c51$_DFF_PN0_ CLK ) ( u_freelist.c60$_DFF_PN0_ CLK ) ( u_freelist.c61$_DFF_PN0_ CLK )
       ( u_dequeue.c70$_DFF_PN0_ CLK ) ( u_dequeue.c71$_DFF_PN0_ CLK ) ( u_dequeue.c72$_DFF_PN0_ CLK ) ( u_dequeue.c73$_DFF_PN0_ CLK )
       ( u_dequeue.c74$_DFF_PN0_ CLK ) ( u_regs.unscanned$_DFF_PN0_ CLK ) + USE CLOCK ;
-    - hclk ( PIN hclk ) ( u_regs.request$_DFF_PN0_ CLK ) ( scan_lockup_0 GATE_N ) + USE CLOCK ;
-    - request ( u_regs.request$_DFF_PN0_ Q ) ( scan_lockup_0 D ) ( u_regs.u_request_sync.first_stage$_DFF_PN0_ D ) + USE SIGNAL ;
+    - hclk ( PIN hclk ) ( u_regs.request$_DFF_PN0_ CLK ) ( u_regs.u_acknowledge_sync.first_stage$_DFF_PN0_ CLK ) ( scan_lockup_0 GATE_N ) + USE CLOCK ;
+    - request ( u_regs.request$_DFF_PN0_ Q ) ( u_regs.u_acknowledge_sync.first_stage$_DFF_PN0_ SCD ) ( u_regs.u_request_sync.first_stage$_DFF_PN0_ D ) + USE SIGNAL ;
+    - acknowledge_first ( u_regs.u_acknowledge_sync.first_stage$_DFF_PN0_ Q ) ( scan_lockup_0 D ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( u_regs.request$_DFF_PN0_ SCD ) + USE SIGNAL ;
     - scan_lockup_0 ( scan_lockup_0 Q ) ( u_ingress.c00$_DFF_PN0_ SCD ) + USE SIGNAL ;
     - c00 ( u_ingress.c00$_DFF_PN0_ Q ) ( u_ingress.c01$_DFF_PN0_ SCD ) + USE SIGNAL ;
@@ -198,7 +201,7 @@ NETS 32 ;
     - c30 ( u_regs.c30$_DFF_PN0_ Q ) ( u_regs.u_request_sync.first_stage$_DFF_PN0_ SCD ) + USE SIGNAL ;
     - scan_out[3] ( PIN scan_out[3] ) ( u_regs.u_request_sync.first_stage$_DFF_PN0_ Q ) + USE SIGNAL ;
     - scan_in[4] ( PIN scan_in[4] ) ( u_enqueue.c40$_DFF_PN0_ SCD ) + USE SIGNAL ;
-    - c40 ( u_enqueue.c40$_DFF_PN0_ Q ) ( u_enqueue.c41$_DFF_PN0_ SCD ) + USE SIGNAL ;
+    - c40 ( u_enqueue.c40$_DFF_PN0_ Q ) ( u_enqueue.c41$_DFF_PN0_ SCD ) ( u_regs.u_acknowledge_sync.first_stage$_DFF_PN0_ D ) + USE SIGNAL ;
     - scan_out[4] ( PIN scan_out[4] ) ( u_enqueue.c41$_DFF_PN0_ Q ) + USE SIGNAL ;
     - scan_in[5] ( PIN scan_in[5] ) ( u_enqueue.c50$_DFF_PN0_ SCD ) + USE SIGNAL ;
     - c50 ( u_enqueue.c50$_DFF_PN0_ Q ) ( u_enqueue.c51$_DFF_PN0_ SCD ) + USE SIGNAL ;
