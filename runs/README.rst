@@ -142,9 +142,11 @@ router ended each with no violation. Cells are
 counted in the synthesized netlist, buffers and ties aside.
 
 Runs 12 to 37 tried floorplan and placement changes against the congestion
-at the spine's mouth, each taken to global routing or further. WNS and hold
-are those of the global routing step after its repair, at both corners,
-except where marked p (after global placement, before repair). Overflow is the
+at the spine's mouth, each taken to global routing or further, and run 38 is
+the whole sign-off. WNS and hold are those of the global routing step after
+its repair, at both corners, except where marked p (after global placement,
+before repair) or s (the sign-off command on the extracted layout: setup at
+ss, hold at ff, in func). Overflow is the
 number of tracks over the adjusted capacity that global routing left, or for a
 failed run the total in its final congestion report. All have 26,350 cells
 and a die of 4.96 mm2.
@@ -178,6 +180,7 @@ Run   Change                                                     Stage reached  
 35    33, placement not timing-driven                            global routing           0.513      0          0.101     89
 36    33, density 0.60                                           global routing, failed   -18.823 p  -327.5 p   -0.045 p  3,438
 37    ``a70ede9`` to ``4b39a08``: 33 as committed                GDS                      0.536      0          0.102     9         0
+38    ``799e76b`` from a clean checkout, scan order mended       sign-off, passed         0.631 s    0          0.073 s   23        0
 ===== ========================================================== ======================== ========== ========== ========= ========= ====
 
 
@@ -195,3 +198,4 @@ The records below give the cause and fix of each run that decided something.
   buffers, hold in shift mode and the clock tree's cells (runs 07 to 11).
 - ``12_channel_logic.rst``: the register block above the spine's mouth, the
   fitted layer RC and the 80 um macro channels (runs 12 to 37).
+- ``38_signoff.rst``: the whole sign-off run from a clean checkout (run 38).
