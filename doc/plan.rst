@@ -564,7 +564,9 @@ a typical-corner Liberty view only.
        registers ``br_req_valid``.
    * - Enqueue event after the last ``bw_`` beat
      - 6 edges, 12 allowed
-     - One cycle behind a dequeue, then I, R, D, L and W
+     - The request register, one cycle behind a dequeue, then I, R and D,
+       and the event leaves from L with the dequeue results. The workload
+       run measures 5.
    * - Throughput
      - 11.71 Mcells/s each way
      - 82 MHz / 7
@@ -601,6 +603,36 @@ The block is one level, so the whole 3% applies between its supply pins and its
 cells. The eight SRAMs take 8 x 4 mW = 32 mW, or 17.8 mA at 1.80 V. The
 standard cells' share comes from the activity of the sustained workload.
 
+Stage margins and layer RC
+--------------------------
+
+Before routing, the flow estimates wires with the layer RC in
+``flow/layer_rc.tcl``, which ``make rc-fit`` fitted to the OpenRCX extraction
+of run 11. Against the platform's values it raises the resistance of met1 to
+met4 by 37%, and moves their capacitance by -22% to +13% by layer.
+
+Each stage's setup margin covers the worst shift of any endpoint's slack from
+that stage to sign-off over the runs on record (``runs/slack``), rounded up to
+0.05 ns. Sign-off here is the sign-off command's own extraction at the slow
+corner, with the maximum RC rules. Placement is timed with ideal clocks and
+before the reset tree exists, so its worst shift is a recovery check.
+
+========================= ======== ================== ==============================
+Stage                     Margin   Worst shift        Worst endpoint
+========================= ======== ================== ==============================
+Placement (after repair)  5.20 ns  +5.176 ns, run 11  a reset pin
+Clock tree and repair     1.80 ns  +1.770 ns, run 11  a reset pin
+Global routing and repair 0.45 ns  +0.413 ns, run 11  ``u_enqueue.splice_first[4]``
+========================= ======== ================== ==============================
+
+An endpoint whose slack after global routing is at least the global-routing
+margin must not fail at sign-off. Run 38 meets this, and its estimates lie
+within the flow deliverables' bounds: the total capacitance of the nets over
+100 um is 5.8% over extraction after placement and 2.7% over after global
+routing (bound 10%), and the 100 worst setup paths after global routing are at
+most 4.14% slower than extracted from their startpoints, and 2.38% at their
+endpoints (bound 5%).
+
 RTL freeze
 ----------
 
@@ -613,46 +645,51 @@ a reason from a report, a review or a failing test, given in its commit.
 Measured results
 ----------------
 
-The figures below come from the runs recorded under ``runs/``. The testbench
-figures come from the sign-off command's bench check on commit ``238bfe0``,
-the others from run 03 (commit ``e29d586``), which reaches global placement.
+The figures below come from run 38, the whole sign-off run from a clean
+checkout of commit ``799e76b`` (see ``runs/``). The testbench figures come
+from its bench check, the wire estimates from ``make correlation`` on the same
+layout. Figures through the SRAMs, power and IR drop rest on the SRAMs'
+typical view and are estimates. The block is one level, so there is no
+hierarchy to time flat: the sign-off command's timing of the flat netlist is
+the block's timing.
 
-================================================= ========================= =========================
-Figure                                            Target                    Measured
-================================================= ========================= =========================
-Setup slack, ``clk``, ``func``, ss, placed        0 ns or more at 12.195 ns -0.465 ns (no repair yet)
-Setup slack, ``hclk``, ``func``, ss, placed       0 ns or more at 20 ns     met
-Hold slack, every mode, ss and ff                 0 ns or more              not yet measured
-Setup and hold slack, ``shift``                   0 ns or more at 50 ns     not yet measured
-Enqueue throughput, workload                      11.7 Mcells/s or more     11.71 Mcells/s
-Dequeue throughput, workload                      11.7 Mcells/s or more     11.71 Mcells/s
-Dequeue command to buffer read request, workload  5 cycles or fewer         5 cycles
-Standard cells, synthesized                       about 34,000              26,136 at 24 profiles
-Core outline and utilization                      3:2, 46% at start         1.50, 45.99%
-Static IR drop, worst rail                        3% or less                not yet measured
-Estimated capacitance, nets over 100 um           within 10% of extracted   not yet measured
-Delay of the 100 worst paths after global routing within 5% of extracted    not yet measured
-DRC and LVS                                       clean                     not yet measured
-================================================= ========================= =========================
+================================================== ========================== ==============================
+Figure                                             Target                     Measured
+================================================== ========================== ==============================
+Setup slack, ``func``, ss                          0 ns or more at 12.195 ns  +0.631 ns
+Hold slack, ``func``, ff                           0 ns or more               +0.073 ns
+Setup and hold slack, ``shift``, ss                0 ns or more at 50 ns      +3.741 ns, +0.380 ns
+Enqueue throughput, workload                       11.7 Mcells/s or more      11.71 Mcells/s
+Dequeue throughput, workload                       11.7 Mcells/s or more      11.71 Mcells/s
+Dequeue command to buffer read request             5 cycles or fewer          5 cycles
+Enqueue event after the last ``bw_`` beat          12 cycles or fewer         5 cycles
+Standard cells, synthesized                        about 34,000               26,350 at 24 profiles
+Core outline and utilization                       3:2, 46% at start          1.50, 46.00%; 50.4% final
+Static IR drop, worst rail                         3% or less                 0.057% (1.03 mV), estimate
+Power, sustained workload                                                     82.5 mW, estimate
+Estimated capacitance, nets over 100 um            within 10% of extracted    +5.8% placed, +2.7% routed
+Delay of the 100 worst paths after global routing  within 5% of extracted     at most +4.14%
+DRC and LVS                                        clean                      clean, SRAMs as black boxes
+================================================== ========================== ==============================
 
 Size by unit
 ------------
 
 The planned flops are counted from the registers this plan describes, at 16
 profiles. The cells and registers are counted in the synthesized netlist of
-run 03 at 24 profiles, buffers and ties aside, and the area is the cells' area
-from the slow library.
+run 38 (the frozen RTL) at 24 profiles, buffers and ties aside, and the area
+is the cells' area from the slow library.
 
 ================= ============== ======== ========== ============
 Unit              Planned flops  Cells    Registers  Area (mm2)
 ================= ============== ======== ========== ============
-``cqm_ingress``   about 1,230    2,364    1,276      0.035
-``cqm_enqueue``   about 600      2,435    497        0.026
-``cqm_freelist``  about 200      656      125        0.007
-``cqm_dequeue``   about 1,230    2,404    1,274      0.035
-``cqm_regs``      about 2,500    18,260   3,826      0.182
-Top level                        17       2          0.0002
-Total             about 5,800    26,136   7,000      0.285
+``cqm_ingress``   about 1,230    2,372    1,276      0.035
+``cqm_enqueue``   about 600      2,457    498        0.026
+``cqm_freelist``  about 200      650      125        0.007
+``cqm_dequeue``   about 1,230    2,355    1,275      0.035
+``cqm_regs``      about 2,500    18,501   3,826      0.183
+Top level                        15       2          0.0002
+Total             about 5,800    26,350   7,002      0.286
 ================= ============== ======== ========== ============
 
 The areas of ``cqm_enqueue`` and ``cqm_freelist`` leave out their SRAM macros
