@@ -57,6 +57,13 @@ where run 37 had 9. The only change between the two is the order of two flops
 in the scan chain, which shows how close that channel is to its capacity (see
 the record of runs 12 to 37). Detailed routing converged with no violation.
 
+Runs 39 and 40 then widened only the channel between the table columns, to
+120 um with 60 um elsewhere and to 110 um with 70 um elsewhere, from a
+floorplan option tried outside the committed files. Global routing ended with
+12 and 17 tracks over, the tightest area now at the bottom corner of the
+middle queue table, whose read-address pins face that channel. Neither
+reached zero, so the floorplan of run 38 stays and the overflow is left open.
+
 The endpoint tables of run 38 are on record under ``runs/slack/38``, with its
 slack on the sign-off command's extraction. Against extraction, the total
 capacitance of the nets over 100 um is estimated 5.8% high after placement and

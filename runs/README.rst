@@ -143,7 +143,7 @@ counted in the synthesized netlist, buffers and ties aside.
 
 Runs 12 to 37 tried floorplan and placement changes against the congestion
 at the spine's mouth, each taken to global routing or further, and run 38 is
-the whole sign-off. WNS and hold are those of the global routing step after
+the whole sign-off; runs 39 and 40 tried wider channels after it. WNS and hold are those of the global routing step after
 its repair, at both corners, except where marked p (after global placement,
 before repair) or s (the sign-off command on the extracted layout: setup at
 ss, hold at ff, in func). Overflow is the
@@ -181,6 +181,8 @@ Run   Change                                                     Stage reached  
 36    33, density 0.60                                           global routing, failed   -18.823 p  -327.5 p   -0.045 p  3,438
 37    ``a70ede9`` to ``4b39a08``: 33 as committed                GDS                      0.536      0          0.102     9         0
 38    ``799e76b`` from a clean checkout, scan order mended       sign-off, passed         0.631 s    0          0.073 s   23        0
+39    38, channels of 60 um and 120 um between the tables        global routing           0.493      0          0.100     12
+40    38, channels of 70 um and 110 um between the tables        global routing           0.437      0          0.100     17
 ===== ========================================================== ======================== ========== ========== ========= ========= ====
 
 
