@@ -62,7 +62,11 @@ Runs 39 and 40 then widened only the channel between the table columns, to
 floorplan option tried outside the committed files. Global routing ended with
 12 and 17 tracks over, the tightest area now at the bottom corner of the
 middle queue table, whose read-address pins face that channel. Neither
-reached zero, so the floorplan of run 38 stays and the overflow is left open.
+reached zero. Runs 41 and 42 kept the floorplan and had global placement
+swell cells where its route estimate passed 0.9 or 0.8 of the capacity, in
+place of 1.0 (-routability_target_rc_metric): 6 and 16 tracks over. The
+results move by more than these changes explain, so none of them is adopted,
+the flow of run 38 stays, and the overflow is left open.
 
 The endpoint tables of run 38 are on record under ``runs/slack/38``, with its
 slack on the sign-off command's extraction. Against extraction, the total

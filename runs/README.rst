@@ -143,7 +143,7 @@ counted in the synthesized netlist, buffers and ties aside.
 
 Runs 12 to 37 tried floorplan and placement changes against the congestion
 at the spine's mouth, each taken to global routing or further, and run 38 is
-the whole sign-off; runs 39 and 40 tried wider channels after it. WNS and hold are those of the global routing step after
+the whole sign-off; runs 39 to 42 tried wider channels and a lower routing target for placement after it. WNS and hold are those of the global routing step after
 its repair, at both corners, except where marked p (after global placement,
 before repair) or s (the sign-off command on the extracted layout: setup at
 ss, hold at ff, in func). Overflow is the
@@ -183,6 +183,8 @@ Run   Change                                                     Stage reached  
 38    ``799e76b`` from a clean checkout, scan order mended       sign-off, passed         0.631 s    0          0.073 s   23        0
 39    38, channels of 60 um and 120 um between the tables        global routing           0.493      0          0.100     12
 40    38, channels of 70 um and 110 um between the tables        global routing           0.437      0          0.100     17
+41    38, placement swells cells above 0.9 of route capacity     global routing           0.872      0          0.100     6
+42    38, placement swells cells above 0.8 of route capacity     global routing           0.365      0          0.100     16
 ===== ========================================================== ======================== ========== ========== ========= ========= ====
 
 
