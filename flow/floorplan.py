@@ -212,12 +212,24 @@ def derive(args):
     core_target = (cell_area + macro_area) / args.utilization
     width = round(math.sqrt(core_target * args.aspect) / site_width) * site_width
     height = round(width / args.aspect / row_height) * row_height
-    core_x0 = snap_up(args.margin, site_width)
-    core_y0 = snap_up(args.margin, row_height)
-    core = [core_x0, core_y0, core_x0 + width, core_y0 + height]
-    die = [0.0, 0.0, core[2] + core_x0, core[3] + core_y0]
     utilization = (cell_area + macro_area) / (width * height)
     log(f"core {width:.2f} x {height:.2f} um (aspect {width / height:.4f}), utilization {100 * utilization:.2f}%")
+
+    # Frame the core in a die of the same aspect
+    # Equal margins would leave the die short of 3:2, because the margin adds
+    # the same to both edges. The east and west margins are widened instead,
+    # in whole sites, until the die's width is within one site of its target.
+    core_y0 = snap_up(args.margin, row_height)
+    die_height = height + 2 * core_y0
+    core_x0 = max(snap_up(args.margin, site_width),
+                  round((args.aspect * die_height - width) / 2 / site_width) * site_width)
+    die_width = width + 2 * core_x0
+    core = [core_x0, core_y0, core_x0 + width, core_y0 + height]
+    die = [0.0, 0.0, die_width, die_height]
+    log(f"die {die_width:.2f} x {die_height:.2f} um (aspect {die_width / die_height:.5f}, "
+        f"{die_width * die_height:.0f} um2), margins {core_x0:.2f} um east and west, {core_y0:.2f} um north and south")
+    if abs(die_width - args.aspect * die_height) > site_width + 1e-6:
+        raise FloorplanError(f"the die is {die_width:.2f} um wide, more than a site from {args.aspect} x {die_height:.2f} um")
 
     # Orient each row so that port 1 faces the channel
     orient = {}

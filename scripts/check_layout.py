@@ -311,6 +311,16 @@ def check_outline(design, plan, masters):
     report("outline aspect", abs(aspect - ASPECT) <= ASPECT_TOLERANCE and width > height,
            f"core {width:.2f} x {height:.2f} um, width over height {aspect:.4f} "
            f"(target {ASPECT} +- {ASPECT_TOLERANCE}, long edge south)")
+
+    # The die is the outline that chip integration sees, so it holds the
+    # aspect to within one site of width, and the core to the tolerance above.
+    site = min(row[4] for row in rows) / dbu
+    die = [value / dbu for value in design["die"]]
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    report("die aspect", abs(die_width - ASPECT * die_height) <= site + 1e-6,
+           f"die {die_width:.2f} x {die_height:.2f} um, width over height {die_width / die_height:.5f}, "
+           f"{die_width - ASPECT * die_height:+.2f} um from {ASPECT} x its height (limit one site, {site:.2f} um)")
+
     utilization = (plan["cell_area_um2"] + plan["macro_area_um2"]) / (width * height)
     report("starting utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
            f"{plan['cell_area_um2']:.0f} um2 of synthesized cells and {plan['macro_area_um2']:.0f} um2 of "

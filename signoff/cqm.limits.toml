@@ -93,3 +93,8 @@ min = 11.7
 [[goal]]
 figure = "bench_dequeue_to_read_cycles"
 max = 5
+
+# Outline at RTL freeze: a 3:2 die around the 46% core of 2,701.12 x 1,800.64 um
+[[goal]]
+figure = "die_area_um2"
+max = 4982000
