@@ -252,6 +252,15 @@ $(RESULTS)/5_route.odb: $(STAMPS)/5_detail_route
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Nets through the overflowing gcells after global routing, by unit and bus,
+# with each gcell's tracks and what blocks them
+.PHONY: congestion-nets
+congestion-nets: $(RESULTS)/5_1_grt.odb
+	$(call progress,nets through the congested gcells)
+	@test -e $(REPORTS)/congestion_post_recover_power.rpt || { echo "congestion-nets: no congestion report in $(REPORTS)"; exit 1; }
+	CONGESTION_DB=$(RESULTS)/5_1_grt.odb CONGESTION_REPORT=$(REPORTS)/congestion_post_recover_power.rpt \
+	CONGESTION_NETS=$(REPORTS)/congestion_nets.txt $(ROUTER_EXE) -threads $(THREADS) -exit flow/congestion_nets.tcl
+
 # Layout technology for the GDS
 # The stock technology leaves fill out of its layer map, which would stream it
 # to layers of no meaning, so each metal's fill is mapped to its fill datatype.
