@@ -27,7 +27,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=discard", "+test=races", "+test=counterexamples",
-                 "+test=errors", "+test=registers", "+test=resets",
+                 "+test=errors", "+test=registers", "+test=resets", "+test=clock_gates",
                  "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
   },
   "spec": "doc/interface.rst",

@@ -751,4 +751,8 @@ A core reset while an AHB access is crossing ends that access with ERROR; a
 write it carried is either carried out whole or not at all.
 
 In test mode (``test_mode`` high) the reset synchronizer is bypassed, so
-``rst_n`` acts directly, and the clock gates are open.
+``rst_n`` acts directly, and the clock gates are open. The clock gates take
+``test_mode``, like their own enables, only while ``clk`` is low, so every
+register still changes only at a rising edge of ``clk``. While ``rst_n`` is
+high, a pulse of ``test_mode`` that contains no rising edge of ``clk`` changes
+nothing.

@@ -4125,6 +4125,93 @@ module cqm_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Clock gates
+
+  // Hold two cells in each staging buffer with both hub ports stalled, put
+  // beats of bad parity on ci_data and br_rsp_data, and pulse test_mode
+  // across falling edges of clk only. A gate that opened on such a pulse
+  // would load one of those beats into a staged cell, which then leaves
+  // changed on bw_ or co_.
+  task automatic clock_gate_round(input int c, input int d);
+    longint reads_before;
+    int guard;
+
+    // queue two cells to read back
+    put_frame(c, 1);
+    put_frame(c, 1);
+    wait_quiet();
+
+    // fill both staging buffers
+    bw_ready_percent = 0;
+    co_ready_percent = 0;
+    reads_before = requests_taken;
+    deq(c);
+    deq(c);
+    put_frame(d, 1);
+    put_frame(d, 1);
+    guard = 0;
+    while (ci_q.size() != 0 || ci_active || sched_q.size() != 0 || sch_deq_valid_d || requests_taken != reads_before + 2 ||
+           hub_reads.size() != 0) begin
+      tick();
+      guard++;
+      if (guard > 300) begin
+        fail("clock_gates: the staging buffers did not fill with the hub ports stalled");
+        break;
+      end
+    end
+    tick(2);
+    if (bw_valid !== 1'b1 || co_valid !== 1'b1 || ci_ready !== 1'b0)
+      fail($sformatf("clock_gates: staging buffers not full: bw_valid %b co_valid %b ci_ready %b", bw_valid, co_valid, ci_ready));
+
+    // pulse test_mode while beats that no cell carries wait at the pins
+    ci_data_d = {8'h00, {8{8'h5A}}};
+    br_rsp_data_d = {8'h00, {8{8'hA5}}};
+    tick(2);
+    for (int i = 0; i < 3; i++) begin
+      @(posedge clk);
+      #(period_ns / 4.0);
+      test_mode = 1;
+      @(negedge clk);
+      #(period_ns / 4.0);
+      test_mode = 0;
+    end
+    tick(2);
+
+    // release both ports; the bench compares every beat
+    full_rate();
+    wait_quiet();
+    drain(d);
+  endtask
+
+  task automatic test_clock_gates();
+    int c;
+    int d;
+    core_reset();
+    full_rate();
+    c = 77;
+    d = 78;
+    set_profile(3, 1023, 1023, 1023);
+    assign_profile(c, 3);
+    assign_profile(d, 3);
+    wait_quiet();
+
+    $display("clock_gates: test_mode pulses across falling edges of clk, cells staged from slot 0");
+    clock_gate_round(c, d);
+
+    // one cell more each way, so that the staged cells start in slot 1
+    put_frame(c, 1);
+    deq(c);
+    wait_quiet();
+    $display("clock_gates: test_mode pulses across falling edges of clk, cells staged from slot 1");
+    clock_gate_round(c, d);
+
+    check_context(c);
+    check_context(d);
+    check_profile(3);
+    check_status();
+  endtask
+
+  // ---------------------------------------------------------------------
   // Start-up and test selection
 
   initial begin
@@ -4276,6 +4363,7 @@ module cqm_tb;
       "registers": test_registers();
       "resets": test_resets();
       "random": test_random();
+      "clock_gates": test_clock_gates();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();
