@@ -71,7 +71,7 @@ endef
 
 progress = @echo "[$$(date +%T)] $1"
 
-.PHONY: all platform synth floorplan place equiv early check bench model ci clean FORCE
+.PHONY: all platform synth floorplan place equiv early check bench counters model ci clean FORCE
 FORCE:
 
 all: place
@@ -169,6 +169,19 @@ bench:
 	$(call progress,sign-off: $(CI_SIGNOFF_CHECKS))
 	$(SIGNOFF) --only $(CI_SIGNOFF_CHECKS) --out $(FLOW)/bench
 
+# Discard counters preset a few counts below all ones, then counted past them
+# The sign-off command's bench can't preset a register, so this bench of its
+# own does, on the RTL.
+COUNTER_BENCH := $(BUILD)/counter_bench
+CELL_MODELS := $(addprefix $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/,primitives.v sky130_fd_sc_hd.v)
+
+counters:
+	$(call progress,discard counters at their maximum)
+	@mkdir -p $(COUNTER_BENCH)
+	$(SIM) --top cqm_counter_tb -D FUNCTIONAL -D UNIT_DELAY= $(CELL_MODELS) $(wildcard tb/macros/*.sv) $(RTL) tb/cqm_counter_tb.sv \
+		2>&1 | tee $(COUNTER_BENCH)/run.log
+	@tail -n 5 $(COUNTER_BENCH)/run.log | grep -q '^BENCH PASS' || { echo "counters: no BENCH PASS in $(COUNTER_BENCH)/run.log"; exit 1; }
+
 # Protocol models, outside CI
 model:
 	$(MAKE) -C model
@@ -177,6 +190,7 @@ model:
 ci:
 	$(call progress,ci: start)
 	$(MAKE) --no-print-directory bench
+	$(MAKE) --no-print-directory counters
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory floorplan
 	$(MAKE) --no-print-directory place
