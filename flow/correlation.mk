@@ -42,7 +42,8 @@ correlation: endpoint-slack
 		--exe $(ROUTER_EXE) --threads $(CORRELATION_THREADS) --work $(CORRELATION_DIR)/measured --out $(SLACK_DIR) \
 		--label "$(run_name)"
 	$(call progress,setup margins of the stages)
-	$(PYTHON) scripts/stage_margins.py --current $(SLACK_DIR) --records $(SLACK_RECORDS) $(if $(RUN),--current-name $(RUN))
+	$(PYTHON) scripts/stage_margins.py --current $(SLACK_DIR) --records $(SLACK_RECORDS) $(if $(RUN),--current-name $(RUN)) \
+		--table $(SLACK_DIR)/stage_margins.csv
 
 # Fit the layer RC over this run and the runs on record, then estimate this
 # run again with the fitted values. This rewrites flow/layer_rc.tcl, which
@@ -80,4 +81,5 @@ signoff-margins:
 	$(ROUTER_EXE) -threads $(CORRELATION_THREADS) -exit flow/endpoint_slack.tcl > $(SLACK_DIR)/signoff.log 2>&1 \
 		|| { tail -5 $(SLACK_DIR)/signoff.log; exit 1; }
 	@grep -h '^endpoint_slack: .* endpoints' $(SLACK_DIR)/signoff.log
-	$(PYTHON) scripts/stage_margins.py --current $(SLACK_DIR) --records $(SLACK_RECORDS) $(if $(RUN),--current-name $(RUN))
+	$(PYTHON) scripts/stage_margins.py --current $(SLACK_DIR) --records $(SLACK_RECORDS) $(if $(RUN),--current-name $(RUN)) \
+		--table $(SLACK_DIR)/stage_margins.csv

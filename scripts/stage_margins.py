@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Setup margins of the stages before routing, from the slack shift to sign-off"""
+"""Setup margins of the stages before routing, by endpoint class, from the slack shift to sign-off"""
 
 import argparse
 import csv
@@ -10,47 +10,75 @@ import math
 import sys
 from pathlib import Path
 
-STAGES = ["place", "cts", "grt"]
+STAGES = {"place": "Placement", "cts": "Clock tree", "grt": "Global routing"}
 FINAL = "final"
 SIGNOFF = "signoff"
-COLUMNS = ["endpoint", "slack_ns"]
+COLUMNS = ["endpoint", "slack_ns", "clock", "check"]
+
+# Endpoint classes, in the order of the table
+CLASSES = {
+    "data": "Data setup",
+    "output": "Output ports",
+    "recovery": "Recovery",
+    "sram": "SRAM inputs",
+    "other": "Other",
+}
+
+# Data pins of registers, latches and clock gates
+DATA_PINS = {"D", "DE", "SCD", "SCE", "GATE"}
 
 
 class InputError(Exception):
     pass
 
 
+def endpoint_class(endpoint, check, clock):
+    """Class of an endpoint from its name, its kind of check and its clock."""
+    if check == "recovery":
+        return "recovery"
+    if "/" not in endpoint:
+        return "output"
+    if "u_macro/" in endpoint:
+        return "sram"
+    if check == "setup" and clock and endpoint.rsplit("/", 1)[1] in DATA_PINS:
+        return "data"
+    return "other"
+
+
 def read_stage(folder, stage):
-    """Late slack (ns) and kind of check by endpoint, and the digest of the file."""
+    """Late slack (ns) and class by endpoint, the endpoints at an SRAM path, and the digest of the file."""
     for path in (folder / f"{stage}.csv", folder / f"{stage}.csv.gz"):
         if path.is_file():
             break
     else:
         raise InputError(f"{folder}: neither {stage}.csv nor {stage}.csv.gz")
-    raw = gzip.open(path).read() if path.suffix == ".gz" else path.read_bytes()
-    reader = csv.DictReader(io.StringIO(raw.decode("utf-8")))
-    if reader.fieldnames is None or any(column not in reader.fieldnames for column in COLUMNS):
-        raise InputError(f"{path}: the header lacks {' or '.join(COLUMNS)}")
-    slack, checks, memory = {}, {}, set()
-    for number, row in enumerate(reader, start=2):
+    try:
+        raw = gzip.open(path).read() if path.suffix == ".gz" else path.read_bytes()
+        rows = list(csv.DictReader(io.StringIO(raw.decode("utf-8"))))
+    except (OSError, EOFError, UnicodeDecodeError, csv.Error) as error:
+        raise InputError(f"{path}: unreadable ({error})")
+    if not rows or any(column not in rows[0] for column in COLUMNS):
+        raise InputError(f"{path}: no rows, or the header lacks one of {', '.join(COLUMNS)}")
+    slack, classes, memory = {}, {}, set()
+    for number, row in enumerate(rows, start=2):
         endpoint = row["endpoint"]
         if not endpoint:
             raise InputError(f"{path}:{number}: no endpoint")
         if endpoint in slack:
             raise InputError(f"{path}:{number}: {endpoint} appears twice")
+        if None in row or None in row.values():
+            raise InputError(f"{path}:{number}: {endpoint} has the wrong number of fields")
         try:
             value = float(row["slack_ns"])
-        except (TypeError, ValueError):
+        except ValueError:
             raise InputError(f"{path}:{number}: slack '{row['slack_ns']}' is not a number")
         if not math.isfinite(value):
             raise InputError(f"{path}:{number}: slack '{row['slack_ns']}' is not finite")
         slack[endpoint] = value
-        checks[endpoint] = row.get("check") or "late"
+        classes[endpoint] = endpoint_class(endpoint, row["check"], row["clock"])
         if row.get("memory") == "1":
             memory.add(endpoint)
-    if not slack:
-        raise InputError(f"{path}: no endpoints")
-    return slack, checks, memory, hashlib.sha256(raw).hexdigest()
+    return slack, classes, memory, hashlib.sha256(raw).hexdigest()
 
 
 def load_run(name, folder):
@@ -62,7 +90,7 @@ def load_run(name, folder):
     run["reference"] = reference
     for stage in STAGES:
         run["slack"][stage] = read_stage(folder, stage)[0]
-    run["slack"][FINAL], run["checks"], run["memory"], run["digest"] = read_stage(folder, reference)
+    run["slack"][FINAL], run["classes"], run["memory"], run["digest"] = read_stage(folder, reference)
     print(f"  run {name}: sign-off slack from {reference}.csv")
     return run
 
@@ -87,13 +115,26 @@ def round_up(value, step):
     return math.ceil(value / step - 1e-9) * step
 
 
+def count(number, noun):
+    return f"{number} {noun}" if number == 1 else f"{number} {noun}s"
+
+
+def simple_table(header, rows):
+    """Lines of a reStructuredText simple table."""
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = " ".join("=" * width for width in widths)
+    line = lambda cells: " ".join(f"{str(cell):<{width}}" for cell, width in zip(cells, widths)).rstrip()
+    return [rule, line(header), rule] + [line(row) for row in rows] + [rule]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--current", help="folder with the current flow's place, cts, grt and final CSVs")
     parser.add_argument("--records", nargs="*", default=[], help="folders of runs on record, named by the folder")
     parser.add_argument("--current-name", default="current", help="name of the current run")
-    parser.add_argument("--check", help="run on which to check the global-routing margin; default the current run")
+    parser.add_argument("--check", help="run on which to check the global-routing margins; default the current run")
     parser.add_argument("--step", type=float, default=0.05, help="ns to which each margin is rounded up")
+    parser.add_argument("--table", help="CSV file to write the margin table to")
     args = parser.parse_args()
 
     try:
@@ -114,69 +155,112 @@ def main():
                 twin["name"] = f"{twin['aliases'][0]} (= {', '.join(twin['aliases'][1:])})"
                 continue
             run["aliases"] = [name]
-            print(f"stage_margins: run {name} from {folder}: {len(run['slack'][FINAL])} endpoints at sign-off")
+            counts = ", ".join(f"{sum(1 for kind in run['classes'].values() if kind == key)} {key}" for key in CLASSES)
+            print(f"stage_margins: run {name} from {folder}: {len(run['slack'][FINAL])} endpoints at sign-off ({counts})")
             runs.append(run)
         args.check = args.check or sources[0][0]
         check = next((run for run in runs if args.check in run["aliases"]), None)
         if check is None:
             raise InputError(f"no run named {args.check}")
 
-        # Tabulate the shift of each stage by kind of check
+        # List the endpoints of no named class
+        for run in runs:
+            unnamed = sorted(endpoint for endpoint, kind in run["classes"].items() if kind == "other")
+            if unnamed:
+                print(f"  run {run['name']}: {count(len(unnamed), 'endpoint')} of no named class: {', '.join(unnamed[:5])}")
+
+        # Tabulate the shift of each stage by class
         print("\nSlack shift to sign-off by endpoint (stage minus sign-off, ns; positive where the stage was optimistic)")
-        print(f"  {'run':<16}{'stage':<7}{'check':<10}{'endpoints':>10}{'missing':>9}{'mean':>8}{'99%':>8}{'worst':>8}  worst endpoint")
-        worst = {stage: {} for stage in STAGES}
+        print(f"  {'run':<16}{'stage':<7}{'class':<10}{'endpoints':>10}{'missing':>9}{'mean':>8}{'99%':>8}{'worst':>8}  worst endpoint")
+        worst = {(stage, key): {} for stage in STAGES for key in CLASSES}
         for run in runs:
             for stage in STAGES:
                 values = shifts(run, stage)
                 missing = len(run["slack"][stage]) - len(values)
-                kinds = sorted(set(run["checks"].values()))
-                if len(kinds) > 1:
-                    kinds.append("all")
-                for kind in kinds:
-                    part = {endpoint: shift for endpoint, shift in values.items() if kind in ("all", run["checks"][endpoint])}
+                shown = missing
+                for key in CLASSES:
+                    part = {endpoint: shift for endpoint, shift in values.items() if run["classes"][endpoint] == key}
                     if not part:
                         continue
                     endpoint = max(part, key=part.get)
-                    shown = missing if kind == kinds[-1] else ""
-                    print(f"  {run['name']:<16}{stage:<7}{kind:<10}{len(part):>10}{shown:>9}{sum(part.values()) / len(part):>+8.3f}"
+                    worst[stage, key][run["name"]] = (part[endpoint], endpoint)
+                    print(f"  {run['name']:<16}{stage:<7}{key:<10}{len(part):>10}{shown:>9}{sum(part.values()) / len(part):>+8.3f}"
                           f"{quantile(part.values(), 0.99):>+8.3f}{part[endpoint]:>+8.3f}  {endpoint}")
-                worst[stage][run["name"]] = max(values.values())
+                    shown = ""
 
+        # Note the estimates through SRAMs
         for run in runs:
             if run["memory"]:
-                print(f"  run {run['name']}: {len(run['memory'])} endpoints have a worst path that starts or ends at an SRAM,"
-                      " whose view is typical only, so their slack is an estimate")
+                print(f"  run {run['name']}: the worst path of {count(len(run['memory']), 'endpoint')} starts or ends at an SRAM,"
+                      " whose view is typical only, so that slack is an estimate")
 
-        # Propose each margin from every run, and check with those of the other runs
+        # Propose each margin from every run, and the margins of the other runs for the check
         others = [run["name"] for run in runs if run is not check]
-        print(f"\nMargins: the worst shift over the runs and every late check, rounded up to {args.step:g} ns")
-        print(f"  {'stage':<7}{'worst':>8}  {'in run':<16}{'margin':>8}{'without run ' + check['name']:>28}")
-        margins = {}
+        names = ", ".join(run["name"] for run in runs)
+        print(f"\nMargins over runs {names}: the worst shift of each class, rounded up to {args.step:g} ns")
+        rows, records, check_margins = [], [], {}
         for stage in STAGES:
-            name = max(worst[stage], key=worst[stage].get)
-            margin = round_up(worst[stage][name], args.step)
-            if others:
-                margins[stage] = round_up(max(worst[stage][other] for other in others), args.step)
-                without = f"{margins[stage]:.2f}"
-            else:
-                margins[stage] = margin
-                without = "-"
-            print(f"  {stage:<7}{worst[stage][name]:>+8.3f}  {name:<16}{margin:>8.2f}{without:>28}")
+            for key in CLASSES:
+                found = worst[stage, key]
+                if not found:
+                    continue
+                name = max(found, key=lambda run_name: found[run_name][0])
+                shift, endpoint = found[name]
+                margin = round_up(shift, args.step)
+                if others:
+                    known = [found[other][0] for other in others if other in found]
+                    check_margins[stage, key] = round_up(max(known), args.step) if known else None
+                else:
+                    check_margins[stage, key] = margin
+                rows.append([STAGES[stage], CLASSES[key], f"{margin:.2f} ns", f"{shift:+.3f} ns, run {name}", f"``{endpoint}``"])
+                without = check_margins[stage, key]
+                records.append({"stage": stage, "class": key, "margin_ns": f"{margin:.2f}", "worst_shift_ns": f"{shift:.4f}",
+                                "run": name, "endpoint": endpoint,
+                                "margin_other_runs_ns": "" if without is None else f"{without:.2f}"})
+        print()
+        for line in simple_table(["Stage", "Endpoints", "Margin", "Worst shift", "Worst endpoint"], rows):
+            print(line)
 
-        margin = margins["grt"]
+        # Write the table
+        if args.table:
+            try:
+                with open(args.table, "w", newline="") as channel:
+                    writer = csv.DictWriter(channel, fieldnames=list(records[0]))
+                    writer.writeheader()
+                    writer.writerows(records)
+            except OSError as error:
+                raise InputError(f"can't write {args.table}: {error}")
+            print(f"stage_margins: table written to {args.table}")
+
+        # Check each class with its global-routing margin
         if others:
-            print(f"\nCheck on run {check['name']} with the global-routing margin of runs {', '.join(others)}: {margin:.2f} ns")
+            print(f"\nCheck on run {check['name']} with the global-routing margin of each class from runs {', '.join(others)}")
         else:
-            print(f"\nCheck on run {check['name']} with its own global-routing margin, {margin:.2f} ns, "
-                  "which holds by construction until other runs are on record")
+            print(f"\nCheck on run {check['name']} with its own global-routing margins, "
+                  "which hold by construction until other runs are on record")
         final = check["slack"][FINAL]
-        met = [endpoint for endpoint, slack in check["slack"]["grt"].items() if slack >= margin and endpoint in final]
-        failing = sorted((final[endpoint], endpoint) for endpoint in met if final[endpoint] < 0)
-        print(f"  endpoints that met it after global routing: {len(met)}; failing at sign-off: {len(failing)}")
-        for slack, endpoint in failing[:20]:
-            print(f"    {endpoint}: {check['slack']['grt'][endpoint]:+.3f} ns after global routing, {slack:+.3f} ns at sign-off")
-        if failing:
-            sys.exit(f"stage_margins: fail, {len(failing)} of the endpoints that met the global-routing margin fail at sign-off")
+        grt = check["slack"]["grt"]
+        failures, unchecked = 0, []
+        for key in CLASSES:
+            endpoints = [endpoint for endpoint in grt if endpoint in final and check["classes"][endpoint] == key]
+            if not endpoints:
+                continue
+            margin = check_margins["grt", key]
+            if margin is None:
+                unchecked.append(CLASSES[key])
+                print(f"  {CLASSES[key]}: {count(len(endpoints), 'endpoint')}, but runs {', '.join(others)} have none, so no margin")
+                continue
+            met = [endpoint for endpoint in endpoints if grt[endpoint] >= margin]
+            failing = sorted((final[endpoint], endpoint) for endpoint in met if final[endpoint] < 0)
+            print(f"  {CLASSES[key]}: margin {margin:.2f} ns, {len(met)} of {count(len(endpoints), 'endpoint')} met it after global routing, "
+                  f"{len(failing)} of those fail at sign-off")
+            for slack, endpoint in failing[:20]:
+                print(f"    {endpoint}: {grt[endpoint]:+.3f} ns after global routing, {slack:+.3f} ns at sign-off")
+            failures += len(failing)
+        if failures:
+            sys.exit(f"stage_margins: fail, {count(failures, 'endpoint')} that met the global-routing margin of its class failed at sign-off")
+        if unchecked:
+            sys.exit(f"stage_margins: fail, no global-routing margin from the other runs for {', '.join(unchecked)}")
         print("stage_margins: pass")
     except InputError as error:
         sys.exit(f"stage_margins: {error}")
