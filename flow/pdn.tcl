@@ -1,5 +1,8 @@
 # Power grid
 
+source $::env(RESULTS_DIR)/floorplan.tcl
+set block [ord::get_db_block]
+
 # Connect every supply pin
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^(VPWR|VPB)$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^(VGND|VNB)$} -ground
@@ -8,21 +11,49 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^vssd1$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails, met4 straps over the cells and met5 straps over the whole core
+# Rails, and met5 straps over the whole core
 # The grid is sized for 100 mW, the SRAMs' 32 mW and the logic's estimate with
-# margin. Rails and met4 straps then drop under 0.1 mV, and the met5 straps
-# under 6 mV even if the block is fed at its west and east ends alone, against
-# the 54 mV allowed. The met4 straps are sparse because met4 also carries signals.
+# margin. The met5 straps drop under 6 mV even if the block is fed at its west
+# and east ends alone, against the 54 mV allowed.
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
-add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 54.28 -offset 27.14
 add_pdn_stripe -grid core -layer met5 -width 3.2 -pitch 54.4 -offset 27.2
-add_pdn_connect -grid core -layers {met1 met4}
+
+# Place met4 strap pairs over the middle of each macro column and at the core's ends
+# Each met4 strap joins every rail that it crosses through a stack of vias,
+# which blocks the met3 tracks beside the rail. The row channel carries 15 to
+# 20 east-west wires a gcell over most of its length, so straps every 27 um
+# left it short of tracks where they crossed its busiest parts. Its traffic is
+# lightest over the middle of each macro column, so the pairs go there and at
+# the core's ends. The rails then span at most about 760 um between pairs and
+# drop about 2 mV at the logic's estimated current. pdngen adds a pair in
+# each channel between macros, whose short rows have no other strap.
+lassign $floorplan_core core_x0 core_y0 core_x1 core_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set strap_width 1.6
+set strap_spacing 1.6
+set pair_width [expr {2 * $strap_width + $strap_spacing}]
+set centers [list [expr {$core_x0 + 30.0}] [expr {$core_x1 - 30.0}]]
+foreach column {0 1 2 3} {
+  foreach macro $floorplan_macros {
+    if {[dict get $macro column] == $column && [dict get $macro row] eq "middle"} {
+      set width [expr {[[[ord::get_db] findMaster [dict get $macro master]] getWidth] / double([$block getDbUnitsPerMicron])}]
+      lappend centers [expr {[dict get $macro x] + $width / 2}]
+    }
+  }
+}
+foreach center [lsort -real $centers] {
+  set offset [expr {$center - $core_x0 - $pair_width / 2}]
+  add_pdn_stripe -grid core -layer met4 -width $strap_width -spacing $strap_spacing \
+    -pitch $core_width -offset $offset -number_of_straps 2
+  puts "pdn: met4 strap pair at x [format %.2f $center]"
+}
+add_pdn_connect -grid core -layers {met1 met4} -min_width_layers {met2 met3}
 add_pdn_connect -grid core -layers {met4 met5}
 
 # Join the SRAMs' met4 rings to the met5 straps
 set srams {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock] && $master ni $srams} {
     lappend srams $master
