@@ -12,3 +12,4 @@ unset_dont_use $tree_cells
 
 # Keep tie cells a site clear of their neighbours
 source $::env(LAYOUT_DIR)/detail_place_padding.tcl
+source $::env(LAYOUT_DIR)/reset_tree.tcl
