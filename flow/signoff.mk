@@ -1,6 +1,6 @@
 # Sign-off and hand-off views
 
-.PHONY: signoff signoff-build signoff-command final-check scan-shift-final clock-tree views
+.PHONY: signoff signoff-build signoff-command final-check scan-shift-final clock-tree sram-pin-slew views views-check
 
 # Options that the caller adds to the sign-off command, such as --record or --release
 SIGNOFF_ARGS ?=
@@ -22,7 +22,7 @@ corner_libs = $(PLATFORM)/lib/sky130_fd_sc_hd__$1.lib $(SRAM_LIBS)
 # Build to the GDS, sign off, and run the project's own checks of the final
 # layout. Every part runs even when an earlier one fails, and the summary
 # gives one line for each.
-SIGNOFF_PARTS := signoff-build signoff-command final-check scan-shift-final reset-xcheck clock-tree
+SIGNOFF_PARTS := signoff-build signoff-command final-check scan-shift-final reset-xcheck clock-tree sram-pin-slew
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/summary.txt; \
@@ -66,13 +66,35 @@ clock-tree:
 	TREE_SDC=constraints/func.sdc TREE_SPEF=$(PARASITICS)/$(SLOW_CORNER).spef TREE_REPORT=$(FINAL_CHECKS)/clock_tree.tsv \
 	$(ROUTER_EXE) -threads $(THREADS) -exit scripts/clock_tree.tcl 2>&1 | tee $(FINAL_CHECKS)/clock_tree.log
 
+# Slew at the SRAM address, mask, data and control pins at both corners
+SRAM_KIT_LIBS = $(addprefix $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/,$(notdir $(SRAM_LIBS)))
+
+define sram_pin_slew
+SLEW_CORNER=$1 SLEW_DESIGN=$(RESULTS)/6_final.odb SLEW_LIBS="$(call corner_libs,$1)" SLEW_SPEF=$(PARASITICS)/$1.spef \
+	SLEW_SDC=constraints/func.sdc SLEW_TABLE=$(FINAL_CHECKS)/sram_pin_slew_$1.tsv \
+	$(ROUTER_EXE) -threads $(THREADS) -exit flow/sram_pin_slew.tcl > $(FINAL_CHECKS)/sram_pin_slew_$1.log 2>&1 \
+	|| { tail -n 20 $(FINAL_CHECKS)/sram_pin_slew_$1.log; exit 1; }
+endef
+
+sram-pin-slew:
+	$(call progress,slew at the SRAM pins at both corners)
+	@test -n "$(SRAM_LIBS)" || { echo "sram-pin-slew: no SRAM Liberty views in $(PLATFORM)/macros"; exit 1; }
+	@mkdir -p $(FINAL_CHECKS)
+	$(call sram_pin_slew,$(SLOW_CORNER))
+	$(call sram_pin_slew,$(FAST_CORNER))
+	$(PYTHON) scripts/sram_pin_slew.py --tables $(FINAL_CHECKS)/sram_pin_slew_$(SLOW_CORNER).tsv $(FINAL_CHECKS)/sram_pin_slew_$(FAST_CORNER).tsv \
+		--libs $(SRAM_LIBS) --kit-libs $(SRAM_KIT_LIBS) --sdc constraints/$(TOP).sdc | tee $(FINAL_CHECKS)/sram_pin_slew.txt
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 
 VIEWS = $(BUILD)/views
 VIEWS_WORK = $(BUILD)/views_work
-VIEW_SOURCES = $(RESULTS)/final.gds $(RESULTS)/6_final.odb $(RESULTS)/6_final.v \
+VIEW_SOURCES = $(RESULTS)/final.gds $(RESULTS)/6_final.odb \
 	$(PARASITICS)/$(SLOW_CORNER).spef $(PARASITICS)/$(FAST_CORNER).spef
+
+# Number of the run that the views come from, such as make views RUN=48
+RUN ?=
 
 # Write the timing model of corner $1 in a session of its own
 define view_model
@@ -90,6 +112,8 @@ Cell queue manager views
 ``$(RESULTS)``, at commit $(shell git describe --always --dirty 2>/dev/null), and
 from the parasitics that the sign-off command extracted in ``$(PARASITICS)``.
 
+Run: $(or $(RUN),not given; ``make views RUN=N`` names it)
+
 ========================= ===================================================
 File                      Contents
 ========================= ===================================================
@@ -98,7 +122,8 @@ cqm.lef                   Abstract, with every layer that the block uses
                           blocked over its area
 cqm_ss_100C_1v60.lib      Timing model at ss, 1.60 V, 100 C
 cqm_ff_n40C_1v95.lib      Timing model at ff, 1.95 V, -40 C
-cqm.v                     Final netlist, without filler and tap cells
+cqm.v                     Final netlist with its antenna diodes, without
+                          filler and tap cells
 cqm_ss_100C_1v60.spef     Extracted parasitics at the slow corner
 cqm_ff_n40C_1v95.spef     Extracted parasitics at the fast corner
 cqm.sdc                   Functional constraints as the routed layout
@@ -115,6 +140,9 @@ The SRAM macros have a typical view only (tt, 1.80 V, 25 C), which both models
 read. Every figure through an SRAM is therefore an estimate at both corners:
 its clock-to-output delay, the checks at its inputs, and the paths that start
 or end there.
+
+``make views-check`` read every view back in a session of its own. Its logs
+and summary are in ``$(VIEWS_WORK)``.
 endef
 
 views: export VIEWS_README_TEXT = $(VIEWS_README)
@@ -140,10 +168,82 @@ views:
 	$(ROUTER_EXE) -threads $(THREADS) -exit flow/view_block.tcl > $(VIEWS_WORK)/block.log 2>&1 \
 	|| { tail -n 20 $(VIEWS_WORK)/block.log; exit 1; }
 
-# Layout, netlist and parasitics
+# Netlist
+# The flow's own netlist leaves out the antenna diodes, whose pins the
+# extracted parasitics name, so this one is written again with them.
+	VIEW_DB=$(RESULTS)/6_final.odb VIEW_NETLIST=$(VIEWS)/$(TOP).v \
+	$(ROUTER_EXE) -threads $(THREADS) -exit flow/view_netlist.tcl > $(VIEWS_WORK)/netlist.log 2>&1 \
+	|| { tail -n 20 $(VIEWS_WORK)/netlist.log; exit 1; }
+
+# Layout and parasitics
 	cp $(RESULTS)/final.gds $(VIEWS)/$(TOP).gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/$(TOP).v
 	cp $(PARASITICS)/$(SLOW_CORNER).spef $(VIEWS)/$(TOP)_$(SLOW_CORNER).spef
 	cp $(PARASITICS)/$(FAST_CORNER).spef $(VIEWS)/$(TOP)_$(FAST_CORNER).spef
 	@echo "$$VIEWS_README_TEXT" > $(VIEWS)/README.rst
 	@ls -l $(VIEWS)
+	$(MAKE) --no-print-directory views-check
+
+# ----------------------------------------------------------------------------
+# Views read back
+
+# Check the views in VIEWS, or a case folder's files where it has them
+CHECK_CASE ?=
+view_file = $(firstword $(wildcard $(CHECK_CASE)/$1) $(VIEWS)/$1)
+
+# Open readers, so that no view is read back only by the tool that wrote it
+OPENROAD ?= openroad
+STA ?= sta
+
+VIEW_TOP := $(TOP)_view_top
+VIEW_PORTS = $(VIEWS_WORK)/$(TOP)_ports.txt
+VIEW_CHECKS := top model-$(SLOW_CORNER) model-$(FAST_CORNER) sdc gds spef-$(SLOW_CORNER) spef-$(FAST_CORNER) budgets
+
+# Run every part, each in a fresh session with its own log, and sum them up
+views-check:
+	$(call progress,views read back)
+	@mkdir -p $(VIEWS_WORK)
+	@rm -f $(VIEWS_WORK)/check_summary.txt
+	@for part in $(VIEW_CHECKS); do \
+		echo "[$$(date +%T)] views-check: $$part"; \
+		if $(MAKE) --no-print-directory view-check-$$part > $(VIEWS_WORK)/check_$$part.log 2>&1; then result=PASS; else result=FAIL; fi; \
+		echo "$$result  $$part: $$(grep -v '^make' $(VIEWS_WORK)/check_$$part.log | grep . | tail -n 1)" >> $(VIEWS_WORK)/check_summary.txt; \
+		grep -h '^FAIL ' $(VIEWS_WORK)/check_$$part.log | sed 's/^/      /' >> $(VIEWS_WORK)/check_summary.txt || true; \
+	done
+	$(call progress,views-check: summary)
+	@cat $(VIEWS_WORK)/check_summary.txt
+	@! grep -q '^FAIL' $(VIEWS_WORK)/check_summary.txt
+
+# Write a top that only instantiates the block
+view-check-top:
+	$(PYTHON) scripts/view_top.py --netlist $(call view_file,$(TOP).v) --module $(TOP) --top $(VIEW_TOP) \
+		--instance u_$(TOP) --out $(VIEWS_WORK)/$(VIEW_TOP).v --ports $(VIEW_PORTS)
+
+# Link the abstract and one timing model under the top
+view-check-model-%:
+	CHECK_TECH_LEF=$(PLATFORM)/lef/sky130_fd_sc_hd.tlef CHECK_LEF=$(call view_file,$(TOP).lef) \
+	CHECK_LIB=$(call view_file,$(TOP)_$*.lib) CHECK_SDC=$(call view_file,$(TOP).sdc) \
+	CHECK_TOP_NETLIST=$(VIEWS_WORK)/$(VIEW_TOP).v CHECK_PORTS=$(VIEW_PORTS) \
+	CHECK_BLOCK=$(TOP) CHECK_TOP=$(VIEW_TOP) CHECK_INSTANCE=u_$(TOP) \
+	$(OPENROAD) -no_init -no_splash -exit flow/view_check_model.tcl
+
+# Read the constraints on the block netlist at the slow corner
+view-check-sdc:
+	CHECK_LIBS="$(call corner_libs,$(SLOW_CORNER))" CHECK_NETLIST=$(call view_file,$(TOP).v) \
+	CHECK_SDC=$(call view_file,$(TOP).sdc) CHECK_VIEWS_DIR=$(dir $(call view_file,$(TOP).sdc)) CHECK_TOP=$(TOP) \
+	$(STA) -no_init -no_splash -exit flow/view_check_sdc.tcl
+
+# Read the layout
+view-check-gds:
+	klayout -zz -r flow/view_check_gds.py -rd gds=$(call view_file,$(TOP).gds) -rd lef=$(call view_file,$(TOP).lef) \
+		-rd macro_lefs="$(wildcard $(PLATFORM)/macros/*.lef)" -rd netlist=$(call view_file,$(TOP).v) -rd top=$(TOP)
+
+# Read one corner's parasitics with the netlist
+view-check-spef-%:
+	CHECK_LIBS="$(call corner_libs,$*)" CHECK_NETLIST=$(call view_file,$(TOP).v) \
+	CHECK_SPEF=$(call view_file,$(TOP)_$*.spef) CHECK_SDC=$(call view_file,$(TOP).sdc) CHECK_TOP=$(TOP) \
+	$(STA) -no_init -no_splash -exit flow/view_check_spef.tcl
+
+# Compare the models' port timing with the port budgets
+view-check-budgets:
+	$(PYTHON) scripts/liberty_ports.py --sdc $(call view_file,$(TOP).sdc) \
+		$(call view_file,$(TOP)_$(SLOW_CORNER).lib) $(call view_file,$(TOP)_$(FAST_CORNER).lib)
