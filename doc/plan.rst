@@ -523,8 +523,18 @@ the east edge level with the channel.
 
 The south edge has one pin every 2,751 / 325 = 8.5 um.
 
-Power uses met4 stripes over the standard-cell areas and met5 stripes across
-the whole core, which join the macros' met4 supply rings. Signals route on met1
+Power uses met1 rails along the cell rows, met5 straps across the whole core
+every 54.4 um, which join the macros' met4 supply rings, and met4 straps that
+join the rails to the met5 straps. Each met4 strap reaches every rail it
+crosses through a stack of vias, which blocks the met3 tracks beside the rail,
+and the channel between the rows carries 15 to 21 east-west wires a gcell at
+its busiest. The met4 straps therefore stand in VDD and VSS pairs over the
+middle of each macro column, where that traffic is lightest, at both ends of
+the core and in each macro channel, 18 straps in all across the channel
+between the rows. A strap every 27 um left global routing one track short in
+23 gcells along one strap (runs 43 to 53). The rails span at most about 760 um
+between pairs. At 0.26 ohm/um and the logic's estimated 0.11 uA/um of rail
+that is j R L^2 / 8 = 2 mV, against the 54 mV allowed. Signals route on met1
 to met4.
 
 Sizes and margins
@@ -637,9 +647,15 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``33b370c``. Its synthesis gives 26,350 cells, and
-the floorplan script derives from it a die of 2,721.36 x 1,822.40 um
-(4.959 mm2) with a core of 2,701.12 x 1,800.64 um at 46.00% utilization. The
-outline joins the locked limits from here on. A later change to the RTL needs
+the floorplan script derives from it a core of 2,701.12 x 1,800.64 um at 46.00%
+utilization. The die is the outline that chip integration sees, so it is 3:2
+as well. The north and south margins are 10.88 um (four rows), and the east
+and west margins are widened to 16.10 um (35 sites) so that the die is
+2,733.32 x 1,822.40 um, 0.28 um short of 1.5 times its height and so within
+one site of 3:2, and 4.981 mm2. Equal margins gave 2,721.36 x 1,822.40 um
+(1.4933) up to run 43. The layout checks test the die's aspect as well as the
+core's. The outline joins the locked limits from here on, with a die area of
+at most 4,982,000 um2. A later change to the RTL needs
 a reason from a report, a review or a failing test, given in its commit.
 
 Measured results

@@ -143,13 +143,15 @@ counted in the synthesized netlist, buffers and ties aside.
 
 Runs 12 to 37 tried floorplan and placement changes against the congestion
 at the spine's mouth, each taken to global routing or further, and run 38 is
-the whole sign-off; runs 39 to 42 tried wider channels and a lower routing target for placement after it. WNS and hold are those of the global routing step after
-its repair, at both corners, except where marked p (after global placement,
-before repair) or s (the sign-off command on the extracted layout: setup at
-ss, hold at ff, in func). Overflow is the
-number of tracks over the adjusted capacity that global routing left, or for a
-failed run the total in its final congestion report. All have 26,350 cells
-and a die of 4.96 mm2.
+the whole sign-off. Runs 39 to 42 tried wider channels and a lower routing
+target for placement after it. Runs 43 to 53 traced the overflow to the met4
+straps and took the 3:2 die. WNS and hold are those of the global routing
+step after its repair, at both corners, except where marked p (after global
+placement, before repair) or s (the sign-off command on the extracted layout:
+setup at ss, hold at ff, in func). Overflow is the number of tracks over the
+adjusted capacity that global routing left, or for a failed run the total in
+its final congestion report. All have 26,350 cells. The die is 4.96 mm2 up to
+run 43 and 4.98 mm2 from run 44 on.
 
 ===== ========================================================== ======================== ========== ========== ========= ========= ====
 Run   Change                                                     Stage reached            WNS (ns)   TNS (ns)   Hold (ns) Overflow  DRC
@@ -185,6 +187,17 @@ Run   Change                                                     Stage reached  
 40    38, channels of 70 um and 110 um between the tables        global routing           0.437      0          0.100     17
 41    38, placement swells cells above 0.9 of route capacity     global routing           0.872      0          0.100     6
 42    38, placement swells cells above 0.8 of route capacity     global routing           0.365      0          0.100     16
+43    38 repeated on this machine (``aaa1e88``)                  global routing           0.608      0          0.099     23
+44    43 with the 3:2 die, 2,733.32 x 1,822.40 um                global routing           0.528      0          0.106     9
+45    44, frame table column mirrored                            global routing           -0.550     -2.1       0.055     657
+46    44, a met4 strap every 54 um                               global routing           0.304      0          0.114     3
+47    44, via stacks with met2 and met3 at minimum width         global routing           0.478      0          0.079     1
+48    46 and 47                                                  global routing           0.375      0          0.114     12
+49    48, core reset tree held from placement                    global routing           0.456      0          0.111     7
+50    49, met4 strap pairs over the macro columns' middles       global routing           0.388      0          0.087     1
+51    49, a met4 strap every 108 um                              global routing           0.575      0          0.117     6
+52    50, whole reset tree held, address drivers held at pins    GDS                      0.500      0          0.067     1
+53    52, routability-driven placement (same database as 52)     global routing           0.500      0          0.067     1
 ===== ========================================================== ======================== ========== ========== ========= ========= ====
 
 
@@ -203,3 +216,6 @@ The records below give the cause and fix of each run that decided something.
 - ``12_channel_logic.rst``: the register block above the spine's mouth, the
   fitted layer RC and the 80 um macro channels (runs 12 to 37).
 - ``38_signoff.rst``: the whole sign-off run from a clean checkout (run 38).
+- ``43_overflow_cause.rst``: the overflow of run 38 traced to the met4
+  straps' via stacks across the row channel, and the strap pairs over the
+  macro columns (runs 43 to 53).
