@@ -29,6 +29,7 @@ read_sdc $::env(SLEW_SDC)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set rows {}
+set worst [dict create]
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} {
         continue
@@ -70,6 +71,17 @@ foreach macro [$block getInsts] {
         regexp "Pin [string map {[ \\[ ] \\] . \\.} [$macro getName]/$pin_name] \[^\n\]*\n\\s*max slew\\s+(\\S+)" $report -> limit
         lappend rows [list [$macro getName] [[$macro getMaster] getName] $pin_name {*}$slews $limit $driver $driver_cell \
             [format %.2f $distance] [format %.2f $length]]
+
+        # Keep the worst setup and hold slack of each group of pins
+        regsub {\[\d+\]$} $pin_name "" group
+        foreach {property kind} {slack_max setup slack_min hold} {
+            if {[catch {get_property $sta_pin $property} slack] || ![string is double -strict $slack] || abs($slack) > 1e6} {
+                continue
+            }
+            if {![dict exists $worst $kind $group] || $slack < [lindex [dict get $worst $kind $group] 0]} {
+                dict set worst $kind $group [list $slack "[$macro getName]/$pin_name"]
+            }
+        }
     }
 }
 
@@ -81,6 +93,15 @@ foreach row $rows {
 }
 close $handle
 puts "sram_pin_slew: $::env(SLEW_CORNER): [llength $rows] SRAM pins written to $::env(SLEW_TABLE)"
+foreach kind {setup hold} {
+    if {![dict exists $worst $kind]} {
+        continue
+    }
+    dict for {group entry} [dict get $worst $kind] {
+        lassign $entry slack pin
+        puts [format "sram_pin_slew: %s: worst %s slack at %s pins %.3f ns, %s" $::env(SLEW_CORNER) $kind $group $slack $pin]
+    }
+}
 if {![llength $rows]} {
     puts "sram_pin_slew: FAIL: no SRAM pins found"
     exit 1
