@@ -245,5 +245,5 @@ view-check-spef-%:
 
 # Compare the models' port timing with the port budgets
 view-check-budgets:
-	$(PYTHON) scripts/liberty_ports.py --sdc $(call view_file,$(TOP).sdc) \
+	$(PYTHON) scripts/liberty_ports.py --sdc $(call view_file,$(TOP).sdc) --arrivals $(SIGNOFF_OUT)/report.json \
 		$(call view_file,$(TOP)_$(SLOW_CORNER).lib) $(call view_file,$(TOP)_$(FAST_CORNER).lib)

@@ -2,6 +2,7 @@
 """Port timing of the block models against the port budgets"""
 
 import argparse
+import json
 import re
 import sys
 from bisect import bisect_left
@@ -119,7 +120,7 @@ def delay_figures(tables, library, shortest_tree, longest_tree, load):
     return latest, earliest
 
 
-def model_rows(path, clocks, ports):
+def model_rows(path, clocks, ports, arrivals=None):
     library = liberty.read(path)
     cells = library.children("cell")
     if len(cells) != 1:
@@ -130,11 +131,15 @@ def model_rows(path, clocks, ports):
 
     # Gather the worst figure of each port
     # The model's arcs start at the block's clock pin, while the port budgets
-    # count from the clock at the block's registers. Each figure is moved to
-    # the registers by the model's clock tree path, taking the end of the
-    # tree's spread that is worse for it: the longest path for input setup and
-    # output minimum delay, the shortest for input hold and output maximum delay.
+    # count from the mean clock arrival at the block's port registers. Where
+    # that arrival is given, each figure is moved to the registers by it.
+    # Each figure is also moved by the model's clock tree path, taking the end
+    # of the tree's spread that is worse for it (the longest path for input
+    # setup and output minimum delay, the shortest for input hold and output
+    # maximum delay), which is what a chip that knows only the model can do.
+    # That figure is shown, and is judged where no arrival is given.
     figures = {}
+    tree_figures = {}
     other_clock = []
     for bits, pin, bus in liberty.pins(cell):
         for bit in bits:
@@ -152,13 +157,21 @@ def model_rows(path, clocks, ports):
             setup = [g for t in arcs if t.attribute("timing_type") == "setup_rising" for g in t.groups if g.kind.endswith("_constraint")]
             hold = [g for t in arcs if t.attribute("timing_type") == "hold_rising" for g in t.groups if g.kind.endswith("_constraint")]
             delays = [g for t in arcs if t.attribute("timing_type") == "rising_edge" for g in t.groups if g.kind in ("cell_rise", "cell_fall")]
+            mean = ([0.0], [arrivals[budget["clock"]]]) if arrivals else None
             if budget["direction"] == "input" and setup and hold:
-                figures[bit] = {
+                tree_figures[bit] = {
                     "setup": constraint_figure(setup, library, tree["max"], +1),
                     "hold": constraint_figure(hold, library, tree["min"], -1),
                 }
+                figures[bit] = tree_figures[bit] if not mean else {
+                    "setup": constraint_figure(setup, library, mean, +1),
+                    "hold": constraint_figure(hold, library, mean, -1),
+                }
             elif budget["direction"] == "output" and delays:
                 latest, earliest = delay_figures(delays, library, tree["min"], tree["max"], budget["load"])
+                tree_figures[bit] = {"latest": latest, "earliest": earliest}
+                if mean:
+                    latest, earliest = delay_figures(delays, library, mean, mean, budget["load"])
                 figures[bit] = {"latest": latest, "earliest": earliest}
 
     # Compare the worst port of each group with its budget
@@ -180,7 +193,9 @@ def model_rows(path, clocks, ports):
                 limit = limit_of(clocks[ports[bit]["clock"]], ports[bit])
                 margins.append((margin_of(value, limit), bit, value, limit))
             margin, bit, value, limit = min(margins)
-            rows.append((group, label, len(candidates), ports[bit]["clock"], bit, value, limit, margin))
+            tree_margin = min(margin_of(tree_figures[other][key], limit_of(clocks[ports[other]["clock"]], ports[other]))
+                              for other, _ in candidates)
+            rows.append((group, label, len(candidates), ports[bit]["clock"], bit, value, limit, margin, tree_margin))
     untimed = sorted(bit for bit in ports if bit not in figures and not any(entry.startswith(f"{bit}:") for entry in other_clock))
     return rows, untimed, other_clock
 
@@ -188,24 +203,36 @@ def model_rows(path, clocks, ports):
 def main():
     parser = argparse.ArgumentParser(description="Compare the port timing of block models with the port budgets of the constraints")
     parser.add_argument("--sdc", type=Path, required=True, help="constraints view with the port delays")
+    parser.add_argument("--arrivals", type=Path, help="sign-off report whose figures give the mean clock arrival at the port registers")
     parser.add_argument("models", type=Path, nargs="+", help="Liberty models, one for each corner")
     args = parser.parse_args()
 
-    for path in [args.sdc] + args.models:
+    for path in [args.sdc] + args.models + ([args.arrivals] if args.arrivals else []):
         if not path.is_file():
             fail(f"missing {path}")
     clocks, ports = read_constraints(args.sdc)
     print(f"liberty_ports: {len(ports)} ports with delays and clocks {' '.join(clocks)} in {args.sdc}")
+    report_figures = json.loads(args.arrivals.read_text()).get("figures", {}) if args.arrivals else None
 
     misses = 0
     smallest = None
     unread = []
-    header = f"{'Ports':<10} {'Corner':<14} {'Check':<17} {'Bits':>4} {'Clock':<5} {'Worst port':<18} {'Model':>7} {'Budget':>7} {'Margin':>7}"
+    header = (f"{'Ports':<10} {'Corner':<14} {'Check':<17} {'Bits':>4} {'Clock':<5} {'Worst port':<18} {'Model':>7} {'Budget':>7} "
+              f"{'Margin':>7} {'Tree end':>8}")
     for path in args.models:
         corner = re.sub(r"^[^_]+_", "", path.stem)
         print(f"liberty_ports: reading {path}")
+        arrivals = None
+        if report_figures is not None:
+            names = {clock: f"clock_arrival_{clock}_func_{corner}_ns" for clock in clocks}
+            missing = [name for name in names.values() if name not in report_figures]
+            if missing:
+                fail(f"{args.arrivals} gives no {' '.join(missing)}")
+            arrivals = {clock: float(report_figures[name]) for clock, name in names.items()}
+            print(f"liberty_ports: {corner}: mean clock arrival at the port registers "
+                  + ", ".join(f"{clock} {value:.3f} ns" for clock, value in arrivals.items()))
         try:
-            rows, untimed, other_clock = model_rows(path, clocks, ports)
+            rows, untimed, other_clock = model_rows(path, clocks, ports, arrivals)
         except (liberty.LibertyError, ValueError) as error:
             print(f"liberty_ports: cannot read {path}: {error}")
             unread.append(path.name)
@@ -215,12 +242,13 @@ def main():
             unread.append(path.name)
             continue
         print(header)
-        for group, label, count, clock, bit, value, limit, margin in rows:
+        for group, label, count, clock, bit, value, limit, margin, tree_margin in rows:
             miss = "  MISS" if margin < 0 else ""
             misses += margin < 0
             if smallest is None or margin < smallest[0]:
                 smallest = (margin, f"{group} {label} at {corner}")
-            print(f"{group:<10} {corner:<14} {label:<17} {count:>4} {clock:<5} {bit:<18} {value:>7.3f} {limit:>7.3f} {margin:>7.3f}{miss}")
+            print(f"{group:<10} {corner:<14} {label:<17} {count:>4} {clock:<5} {bit:<18} {value:>7.3f} {limit:>7.3f} "
+                  f"{margin:>7.3f} {tree_margin:>8.3f}{miss}")
         print(f"liberty_ports: {len(untimed)} ports with delays but no arc in the model: {' '.join(untimed[:20])}")
         print(f"liberty_ports: {len(other_clock)} ports whose arcs refer to another clock than their delays: {' '.join(other_clock[:20])}")
 
