@@ -1,13 +1,11 @@
 # SRAM address drivers
 
-# The SRAM view limits the address pins' transition to 0.04 ns, the end of its
-# own tables, which no cell meets at the slow corner. Each address pin gets a
-# buf_8 of its own just outside the macro edge, so that its wire is a few um
-# long. The largest buffer allowed outside the clock tree reaches about 0.06 ns
-# at ss and stays inside the tables at ff.
+# The SRAM view limits the address pins' transition to 0.04 ns, which no cell
+# meets at the slow corner. Each address pin gets a buffer of its own just
+# outside the macro edge, so that its wire is a few um long.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set driver_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+set driver_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
 set driver_width [$driver_master getWidth]
 set driver_height [$driver_master getHeight]
 set ::sram_driver_size [list $driver_width $driver_height]
