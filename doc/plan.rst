@@ -534,8 +534,9 @@ the core and in each macro channel, 18 straps in all across the channel
 between the rows. A strap every 27 um left global routing one track short in
 23 gcells along one strap (runs 43 to 53). The rails span at most about 760 um
 between pairs. At 0.26 ohm/um and the logic's estimated 0.11 uA/um of rail
-that is j R L^2 / 8 = 2 mV, against the 54 mV allowed. Signals route on met1
-to met4.
+that is j R L^2 / 8 = 2 mV, against the 54 mV allowed. The sign-off command
+measures 5.73 mV at the worst point, at the south edge below the spine
+(run 54). Signals route on met1 to met4.
 
 Sizes and margins
 -----------------
@@ -597,6 +598,37 @@ are tied high, and the limit is replaced in the sign-off configuration with its
 reason. Hold at the macro inputs rests on the same typical view and is also an
 estimate.
 
+The view's timing tables end at an input slew of 0.040 ns, and at a clock slew
+of 0.040 ns, so every check at an SRAM input is read beyond them. The checks are
+then extrapolated from the tables' last points. Their setup and hold values are
+the same at every slew of the tables (0.103 ns and -0.056 ns at the address
+pins), so the extrapolation gives those values again, but no characterized
+figure stands behind them. ``make sram-pin-slew`` measures the slew on the
+sign-off command's extraction. On run 54:
+
+=============== ============ ============ ===================== =====================
+Pins            ss median    ss worst     ff median             ff worst
+=============== ============ ============ ===================== =====================
+``addr0``       0.081 ns     0.084 ns     0.035 ns              0.037 ns
+``addr1``       0.081 ns     0.085 ns     0.034 ns              0.037 ns
+``din0``        0.218 ns     0.376 ns     0.096 ns              0.163 ns
+``csb0, csb1``  0.242 ns     0.319 ns     0.104 ns              0.143 ns
+=============== ============ ============ ===================== =====================
+
+At ss the address pins lie up to 2.1 times beyond the tables' end, and the
+data and select pins, which the view limits only to its default of 0.5 ns, up
+to 9.4 times. At ff the address pins lie inside the tables. The mask and
+write-enable pins are tied. What covers the extrapolation is the slack at
+those pins: at least 1.685 ns of setup at ss (an ``addr1`` pin) and 0.222 ns
+of hold at ff (a ``din0`` pin, 0.486 ns at the address pins), against table
+values that do not move with slew at all.
+
+The address drivers are ``buf_4`` cells held on the nearest free site beside
+each pin. Left movable, they were pushed up to 134 um away in the crowded
+channel and gave up to 0.242 ns at ss (run 43). A ``buf_8`` in their place
+gives 0.065 ns at ss and 0.030 ns at ff (run 56), but that layout missed the
+5% bound on the wire estimate of the worst paths, so the flow keeps ``buf_4``.
+
 At 11.71 Mcells/s the block carries the two OC-48c uplinks with 3.6% to spare.
 Each uplink carries 2,396.16 Mb/s of payload, or 5.651 Mcells/s of 424-bit
 cells, so the two need 11.30 Mcells/s.
@@ -618,30 +650,74 @@ Stage margins and layer RC
 
 Before routing, the flow estimates wires with the layer RC in
 ``flow/layer_rc.tcl``, which ``make rc-fit`` fitted to the OpenRCX extraction
-of run 11. Against the platform's values it raises the resistance of met1 to
-met4 by 37%, and moves their capacitance by -22% to +13% by layer.
+of run 11 (``runs/slack/11``). The vias, li1 and met5 keep the platform's
+values.
 
-Each stage's setup margin covers the worst shift of any endpoint's slack from
+====== ====================== ====================== ========================== ==========================
+Layer  Capacitance, fitted    Capacitance, platform  Resistance, fitted         Resistance, platform
+====== ====================== ====================== ========================== ==========================
+met1   177.1 aF/um (+3%)      172.4 aF/um            1.219 ohm/um (+37%)        0.893 ohm/um
+met2   154.4 aF/um (+13%)     136.2 aF/um            1.219 ohm/um (+37%)        0.893 ohm/um
+met3   168.4 aF/um (-22%)     215.0 aF/um            0.214 ohm/um (+37%)        0.157 ohm/um
+met4   140.9 aF/um (-5%)      148.1 aF/um            0.214 ohm/um (+37%)        0.157 ohm/um
+====== ====================== ====================== ========================== ==========================
+
+The fit still holds on run 54, the final run, whose figures are given below,
+so it was not fitted again. ``make rc-fit`` refits it over the current run and
+the runs on record, from their tables alone.
+
+Each stage's setup margins cover the worst shift of an endpoint's slack from
 that stage to sign-off over the runs on record (``runs/slack``), rounded up to
-0.05 ns. Sign-off here is the sign-off command's own extraction at the slow
-corner, with the maximum RC rules. Placement is timed with ideal clocks and
-before the reset tree exists, so its worst shift is a recovery check.
+0.05 ns, for each class of endpoint. Sign-off here is the sign-off command's
+own extraction at the slow corner, with the maximum RC rules. Every routed
+run since run 38 keeps its tables there: runs 54 and 56 (runs 43, 52 and 55
+built the same layouts as runs 38, 54 and 56). ``make signoff-margins``
+prints the table.
 
-========================= ======== ================== ==============================
-Stage                     Margin   Worst shift        Worst endpoint
-========================= ======== ================== ==============================
-Placement (after repair)  5.20 ns  +5.176 ns, run 11  a reset pin
-Clock tree and repair     1.80 ns  +1.770 ns, run 11  a reset pin
-Global routing and repair 0.45 ns  +0.413 ns, run 11  ``u_enqueue.splice_first[4]``
-========================= ======== ================== ==============================
+============== ============ ======= ================= =========== ===========
+Stage          Endpoints    Margin  Worst shift       Run 38      Run 54
+============== ============ ======= ================= =========== ===========
+Placement      Data setup   4.50 ns +4.497 ns, run 11 +3.862 ns   +4.191 ns
+Placement      Output ports 1.75 ns +1.732 ns, run 11 +0.831 ns   +0.942 ns
+Placement      Recovery     5.20 ns +5.176 ns, run 11 +2.665 ns   +1.248 ns
+Placement      SRAM inputs  2.95 ns +2.947 ns, run 38 +2.947 ns   +2.042 ns
+Clock tree     Data setup   1.65 ns +1.622 ns, run 37 +1.467 ns   +1.274 ns
+Clock tree     Output ports 0.40 ns +0.398 ns, run 11 +0.099 ns   +0.249 ns
+Clock tree     Recovery     1.80 ns +1.770 ns, run 11 +1.220 ns   +0.350 ns
+Clock tree     SRAM inputs  0.95 ns +0.946 ns, run 11 +0.678 ns   +0.428 ns
+Global routing Data setup   0.30 ns +0.263 ns, run 11 +0.178 ns   +0.196 ns
+Global routing Output ports 0.45 ns +0.413 ns, run 11 +0.146 ns   +0.108 ns
+Global routing Recovery     0.15 ns +0.146 ns, run 11 +0.107 ns   +0.079 ns
+Global routing SRAM inputs  0.25 ns +0.205 ns, run 37 +0.096 ns   +0.085 ns
+============== ============ ======= ================= =========== ===========
 
-An endpoint whose slack after global routing is at least the global-routing
-margin must not fail at sign-off. Run 38 meets this, and its estimates lie
-within the flow deliverables' bounds: the total capacitance of the nets over
-100 um is 5.8% over extraction after placement and 2.7% over after global
-routing (bound 10%), and the 100 worst setup paths after global routing are at
-most 4.14% slower than extracted from their startpoints, and 2.38% at their
-endpoints (bound 5%).
+Data setup covers the data and scan pins of flops and latches and the enables
+of clock gates, and the reset synchronizer's bypass input, the one endpoint of
+its own class, needs no margin at global routing. Placement is timed with
+ideal clocks, so its shifts carry the core clock's 3.5 to 4 ns of insertion
+delay wherever launch and capture don't see it alike: at the clock gates,
+whose clock pins sit higher in the tree than the flops that feed their
+enables, on the crossings between ``clk`` and ``hclk``, and on the scan chain
+heads fed from ports. These shifts are gone after the clock tree, so the
+data margins after the tree and after global routing are what judge data
+paths.
+
+Recovery shifted most at placement because timing repair after the clock tree
+rebuilt the core reset's buffer tree two stages deeper (run 38: 5.56 ns of
+data delay to the worst reset pin at placement, 7.62 ns after the tree). The
+tree is now held as placement built it, and the worst recovery shift fell
+from +2.665 to +1.248 ns at placement and from +1.220 to +0.350 ns after the
+tree (run 54). The margins still carry run 11's shifts, which came from the
+flow before that change.
+
+An endpoint whose slack after global routing meets its class's margin, taken
+from the other runs, must not fail at sign-off. Run 54 meets this, and its
+estimates lie within the flow deliverables' bounds: the total capacitance of
+the nets over 100 um is 3.8% over extraction after placement and 2.6% over
+after global routing (bound 10%), and the 100 worst setup paths after global
+routing are at most 3.97% slower than extracted from their startpoints, and
+3.51% at their endpoints (bound 5%). Run 56 missed the second bound (5.48% and
+5.10%), and is not the final run.
 
 RTL freeze
 ----------
@@ -661,8 +737,8 @@ a reason from a report, a review or a failing test, given in its commit.
 Measured results
 ----------------
 
-The figures below come from run 38, the whole sign-off run from a clean
-checkout of commit ``799e76b`` (see ``runs/``). The testbench figures come
+The figures below come from run 54, the whole sign-off run from a clean
+checkout of commit ``208da1c`` (see ``runs/``). The testbench figures come
 from its bench check, the wire estimates from ``make correlation`` on the same
 layout. Figures through the SRAMs, power and IR drop rest on the SRAMs'
 typical view and are estimates. The block is one level, so there is no
@@ -672,21 +748,27 @@ the block's timing.
 ================================================== ========================== ==============================
 Figure                                             Target                     Measured
 ================================================== ========================== ==============================
-Setup slack, ``func``, ss                          0 ns or more at 12.195 ns  +0.631 ns
-Hold slack, ``func``, ff                           0 ns or more               +0.073 ns
-Setup and hold slack, ``shift``, ss                0 ns or more at 50 ns      +3.741 ns, +0.380 ns
+Setup slack, ``func``, ss                          0 ns or more at 12.195 ns  +0.580 ns
+Hold slack, ``func``, ff                           0 ns or more               +0.032 ns
+Setup and hold slack, ``shift``, ss                0 ns or more at 50 ns      +3.425 ns, +0.346 ns
 Enqueue throughput, workload                       11.7 Mcells/s or more      11.71 Mcells/s
 Dequeue throughput, workload                       11.7 Mcells/s or more      11.71 Mcells/s
 Dequeue command to buffer read request             5 cycles or fewer          5 cycles
 Enqueue event after the last ``bw_`` beat          12 cycles or fewer         5 cycles
 Standard cells, synthesized                        about 34,000               26,350 at 24 profiles
-Core outline and utilization                       3:2, 46% at start          1.50, 46.00%; 50.4% final
-Static IR drop, worst rail                         3% or less                 0.057% (1.03 mV), estimate
-Power, sustained workload                                                     82.5 mW, estimate
-Estimated capacitance, nets over 100 um            within 10% of extracted    +5.8% placed, +2.7% routed
-Delay of the 100 worst paths after global routing  within 5% of extracted     at most +4.14%
+Core outline and utilization                       3:2, 46% at start          1.50, 46.00%; 50.5% final
+Die                                                3:2, at most 4,982,000 um2 2,733.32 x 1,822.40 um,
+                                                                              4,981,202 um2
+Static IR drop, worst rail                         3% or less                 0.318% (5.73 mV), estimate
+Power, sustained workload                                                     82.9 mW, estimate
+Estimated capacitance, nets over 100 um            within 10% of extracted    +3.8% placed, +2.6% routed
+Delay of the 100 worst paths after global routing  within 5% of extracted     at most +3.97%
+Overflow after global routing                      none                       1 track on 1 gcell edge
 DRC and LVS                                        clean                      clean, SRAMs as black boxes
 ================================================== ========================== ==============================
+
+The IR drop rose from 0.057% (run 38) with the sparser met4 straps, and the
+hold slack at ff fell from +0.073 ns, both within their limits.
 
 Size by unit
 ------------

@@ -145,7 +145,8 @@ Runs 12 to 37 tried floorplan and placement changes against the congestion
 at the spine's mouth, each taken to global routing or further, and run 38 is
 the whole sign-off. Runs 39 to 42 tried wider channels and a lower routing
 target for placement after it. Runs 43 to 53 traced the overflow to the met4
-straps and took the 3:2 die. WNS and hold are those of the global routing
+straps and took the 3:2 die, and run 54 is the closure run from a clean
+checkout. Run 56 signed off as well, but missed the wire estimate's bound. WNS and hold are those of the global routing
 step after its repair, at both corners, except where marked p (after global
 placement, before repair) or s (the sign-off command on the extracted layout:
 setup at ss, hold at ff, in func). Overflow is the number of tracks over the
@@ -187,7 +188,7 @@ Run   Change                                                     Stage reached  
 40    38, channels of 70 um and 110 um between the tables        global routing           0.437      0          0.100     17
 41    38, placement swells cells above 0.9 of route capacity     global routing           0.872      0          0.100     6
 42    38, placement swells cells above 0.8 of route capacity     global routing           0.365      0          0.100     16
-43    38 repeated on this machine (``aaa1e88``)                  global routing           0.608      0          0.099     23
+43    38 repeated on this machine (``aaa1e88``)                  GDS, sign-off slack      0.631 s    0          0.073 s   23
 44    43 with the 3:2 die, 2,733.32 x 1,822.40 um                global routing           0.528      0          0.106     9
 45    44, frame table column mirrored                            global routing           -0.550     -2.1       0.055     657
 46    44, a met4 strap every 54 um                               global routing           0.304      0          0.114     3
@@ -198,6 +199,9 @@ Run   Change                                                     Stage reached  
 51    49, a met4 strap every 108 um                              global routing           0.575      0          0.117     6
 52    50, whole reset tree held, address drivers held at pins    GDS                      0.500      0          0.067     1
 53    52, routability-driven placement (same database as 52)     global routing           0.500      0          0.067     1
+54    ``208da1c`` from a clean checkout, the layout of run 52    sign-off, passed         0.580 s    0          0.032 s   1         0
+55    52 with ``buf_8`` address drivers                          GDS, sign-off slack      0.571 s    0          0.091 s   1         0
+56    ``0c24976`` from a clean checkout, the layout of run 55    sign-off, passed         0.571 s    0          0.091 s   1         0
 ===== ========================================================== ======================== ========== ========== ========= ========= ====
 
 
@@ -219,3 +223,5 @@ The records below give the cause and fix of each run that decided something.
 - ``43_overflow_cause.rst``: the overflow of run 38 traced to the met4
   straps' via stacks across the row channel, and the strap pairs over the
   macro columns (runs 43 to 53).
+- ``54_closure.rst``: the closure run from a clean checkout (run 54), with
+  the figures before and after each change since run 38, and run 56.

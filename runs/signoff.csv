@@ -3,16 +3,16 @@ cqm,bench_dequeue_mcells_per_s,11.71
 cqm,bench_dequeue_to_read_cycles,5
 cqm,bench_enqueue_event_cycles,5
 cqm,bench_enqueue_mcells_per_s,11.71
-cqm,cell_area_um2,451766
+cqm,cell_area_um2,458516
 cqm,core_area_um2,4.86374e+06
-cqm,die_area_um2,4.95941e+06
+cqm,die_area_um2,4.9812e+06
 cqm,excepted_endpoints,8838
 cqm,exceptions,10
-cqm,hold_slack_ns,0.073394
+cqm,hold_slack_ns,0.03203
 cqm,max_delays_ns,12.195
 cqm,period_ns,12.195
-cqm,power_mw,82.4849
-cqm,setup_slack_ns,0.631275
+cqm,power_mw,82.943
+cqm,setup_slack_ns,0.57953
 cqm,synth_cells,26352
 cqm,timed_endpoints,38025
-cqm,wire_length_um,2.62674e+06
+cqm,wire_length_um,2.77378e+06
