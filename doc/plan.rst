@@ -664,7 +664,11 @@ met4   140.9 aF/um (-5%)      148.1 aF/um            0.214 ohm/um (+37%)        
 
 The fit still holds on run 54, the final run, whose figures are given below,
 so it was not fitted again. ``make rc-fit`` refits it over the current run and
-the runs on record, from their tables alone.
+the runs on record. From the committed tables alone, after ``make platform``,
+this writes the file again exactly::
+
+    python3 scripts/rc_fit.py fit --runs runs/slack/11 --base build/platform/setRC.tcl \
+        --out flow/layer_rc.tcl
 
 Each stage's setup margins cover the worst shift of an endpoint's slack from
 that stage to sign-off over the runs on record (``runs/slack``), rounded up to
@@ -672,7 +676,10 @@ that stage to sign-off over the runs on record (``runs/slack``), rounded up to
 own extraction at the slow corner, with the maximum RC rules. Every routed
 run since run 38 keeps its tables there: runs 54 and 56 (runs 43, 52 and 55
 built the same layouts as runs 38, 54 and 56). ``make signoff-margins``
-prints the table.
+prints the table after a sign-off run, and from the committed tables alone::
+
+    python3 scripts/stage_margins.py --records runs/slack/11 runs/slack/37 \
+        runs/slack/38 runs/slack/54 runs/slack/56 --check 54
 
 ============== ============ ======= ================= =========== ===========
 Stage          Endpoints    Margin  Worst shift       Run 38      Run 54
