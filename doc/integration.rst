@@ -22,8 +22,8 @@ South  met2   ``bw_`` (88), ``br_`` (87), ``ci_`` (75), ``co_`` (75),   325   x 
               from the west, in the hub's order
 East   met3   ``sch_`` (38)                                            38    y 974 to 1,279 um
 North  met2   AHB-Lite and ``irq`` (87), ``clk``, ``hclk``, ``rst_n``,  109   x 1,462 to 1,726 um
-              ``hresetn``, ``scan_en``, ``test_mode``, ``scan_in``,
-              ``scan_out`` (18)
+              ``hresetn`` (4), and ``scan_en``, ``test_mode``,
+              ``scan_in`` and ``scan_out`` (18)
 West   none                                                            0
 ====== ====== ======================================================== ===== ========================
 
@@ -37,10 +37,10 @@ Clocks and resets
 ============= ============ ===========================================================
 Port          Frequency    Rule
 ============= ============ ===========================================================
-``clk``       82 MHz       Core clock; also clocks the hub and scheduler ports
+``clk``       82 MHz       Core clock, which also clocks the hub and scheduler ports
 ``hclk``      50 MHz       AHB clock, asynchronous to ``clk`` in function
-``rst_n``     asynchronous Asserted at any time; its release is synchronized to
-                           ``clk`` in two cycles inside the block
+``rst_n``     asynchronous Asserted at any time, and its release is synchronized
+                           to ``clk`` in two cycles inside the block
 ``hresetn``   ``hclk``     Asserted and released synchronously to ``hclk``
 ============= ============ ===========================================================
 
@@ -51,10 +51,12 @@ Event                            What the chip sees
 ================================ ==============================================================
 ``rst_n`` low, ``hresetn`` high  Every queue, profile, counter and staged cell is dropped.
                                  After release the block clears its tables for 512 ``clk``
-                                 cycles, with every valid and ready low except
-                                 ``br_rsp_ready``, and AHB accesses end with ERROR.
-``hresetn`` low, ``rst_n`` high  Only the AHB slave is reset; queueing goes on. The slave
-                                 takes a transfer in the first ``hclk`` cycle after release.
+                                 cycles. Every valid and ready that it drives stays low
+                                 then, except ``br_rsp_ready``, and AHB accesses end with
+                                 ERROR.
+``hresetn`` low, ``rst_n`` high  Only the AHB slave is reset, and queueing goes on. The
+                                 slave takes a transfer in the first ``hclk`` cycle after
+                                 release.
 Both low                         Both of the above.
 ================================ ==============================================================
 
@@ -95,9 +97,10 @@ Inside is the period less the outside delay and the uncertainty (0.37 ns for
 
 ``make views-check`` reads the timing models back and compares their port
 timing with these budgets. Setup and clock-to-output are the models' worst
-figures over their slew tables. Hold is measured against 0.05 ns. The models
-are written from the block's own tree, so their figures count from the
-block's clock pin; the table moves them to the port registers' clock.
+figures over their slew tables, and hold is judged against the 0.05 ns hold
+uncertainty. The models are written from the block's own tree, so their
+figures count from the block's clock pin. The table moves them to the port
+registers' mean clock arrival given above.
 
 .. list-table:: Model port timing against the budgets (worst port of each group, run 54)
    :header-rows: 1
