@@ -202,6 +202,7 @@ Run   Change                                                     Stage reached  
 54    ``208da1c`` from a clean checkout, the layout of run 52    sign-off, passed         0.580 s    0          0.032 s   1         0
 55    52 with ``buf_8`` address drivers                          GDS, sign-off slack      0.571 s    0          0.091 s   1         0
 56    ``0c24976`` from a clean checkout, the layout of run 55    sign-off, passed         0.571 s    0          0.091 s   1         0
+57    ``b1f5a65`` (release 1.0) from a clean checkout, run 54    sign-off, passed, views  0.580 s    0          0.032 s   1         0
 ===== ========================================================== ======================== ========== ========== ========= ========= ====
 
 
@@ -225,3 +226,5 @@ The records below give the cause and fix of each run that decided something.
   macro columns (runs 43 to 53).
 - ``54_closure.rst``: the closure run from a clean checkout (run 54), with
   the figures before and after each change since run 38, and run 56.
+- ``57_release.rst``: release 1.0 rebuilt from a clean checkout, and its
+  views read back (run 57).
