@@ -331,3 +331,6 @@ include flow/signoff.mk
 
 # Setup slack by stage and wire estimates against extraction
 include flow/correlation.mk
+
+# ECO 1 on the routed database of release 1.0
+include flow/eco.mk
