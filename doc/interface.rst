@@ -527,7 +527,7 @@ ignores writes, with an OKAY response. Reserved bits read as 0.
      - RO
      - see fields
      - ``[7:0]`` number of profiles (24), ``[19:8]`` buffer cells (2048),
-       ``[31:20]`` 0
+       ``[31:20]`` revision (1)
    * - 0x004
      - ``FREE_CELLS``
      - RO
@@ -577,17 +577,17 @@ ignores writes, with an OKAY response. Reserved bits read as 0.
    * - 0x100 + 0x20 p
      - ``EARLY`` (p)
      - RW
-     - 0
+     - 48 (p = 0), 0
      - ``[9:0]`` early-discard threshold of profile p
    * - 0x104 + 0x20 p
      - ``EARLY_CLP1`` (p)
      - RW
-     - 0
+     - 32 (p = 0), 0
      - ``[9:0]`` early-discard threshold for CLP=1 cells
    * - 0x108 + 0x20 p
      - ``LIMIT`` (p)
      - RW
-     - 0
+     - 64 (p = 0), 0
      - ``[9:0]`` queue limit
    * - 0x10C + 0x20 p
      - ``OCCUPANCY`` (p)
@@ -613,9 +613,19 @@ ignores writes, with an OKAY response. Reserved bits read as 0.
 Profiles are numbered from 0 to one less than ``INFO[7:0]`` (24 profiles as
 built). Profile registers of higher numbers read as 0. A set-profile command
 with a profile number of ``INFO[7:0]`` or more is refused like one on a queue
-that is not empty. ``irq`` is high while any
-bit of ``IRQ_STATUS`` is set with its enable, about three ``hclk`` cycles after
-the event or the register write.
+that is not empty. ``irq`` is high while any bit of ``IRQ_STATUS`` is set with
+its enable, about three ``hclk`` cycles after the event or the register write.
+
+Profile 0 resets to bring-up thresholds and every other profile to 0. Since
+initialization puts every circuit in profile 0, the block queues cells on every
+circuit as soon as initialization ends, before software has written a profile,
+as a power-on loopback test needs. Software that wants other thresholds writes
+them before it sends traffic.
+
+.. note::
+
+   Release 1.0 reads 0 in ``INFO[31:20]`` and resets the thresholds of every
+   profile to 0, so it discards every cell until software writes a profile.
 
 .. list-table:: ``CTX_QUEUE`` fields
    :header-rows: 1
@@ -718,8 +728,9 @@ A buffer cell freed and taken again
 Resets
 ------
 
-A core reset (``rst_n`` low) alone empties every queue, clears the profiles,
-the counters, ``IRQ_STATUS``, ``IRQ_ENABLE``, ``HEADER_ERRORS`` and the command
+A core reset (``rst_n`` low) alone empties every queue, returns every circuit
+to profile 0 and the thresholds to their reset values, and clears the
+occupancies, the counters, ``IRQ_STATUS``, ``IRQ_ENABLE``, ``HEADER_ERRORS`` and the command
 registers, and drops every cell in the staging buffers, including a cell half
 received or half sent. After ``rst_n`` rises, the release is synchronized in
 two ``clk`` cycles, and the block then clears its queue and frame tables in 512
