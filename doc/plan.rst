@@ -777,6 +777,109 @@ DRC and LVS                                        clean                      cl
 The IR drop rose from 0.057% (run 38) with the sparser met4 straps, and the
 hold slack at ff fell from +0.073 ns, both within their limits.
 
+ECO 1
+-----
+
+Release 1.0 is frozen in the chip, so its first change comes as an ECO on its
+routed database. ``make`` still rebuilds the 1.0 database from the frozen RTL
+and scripts. The change itself is a patch in ``eco/`` that ``make eco-src``
+applies to a copy under ``build/eco/src``: the RTL, the reference model and
+the bench change there. ``make eco-synth`` synthesizes that copy with the same
+script, and its netlist is the reference for equivalence. ``make eco`` then
+runs ``flow/eco.tcl`` on 1.0's final database and writes the ECO layout under
+``build/eco/results``. The ECO has its own sign-off configuration with the
+same limits, ``signoff/cqm_eco1.toml``.
+
+ECO 1 carries one functional change and one timing fix.
+
+* ``INFO[31:20]`` reads the revision, 1, and profile 0's thresholds reset to
+  ``EARLY`` 48, ``EARLY_CLP1`` 32 and ``LIMIT`` 64, as the interface
+  specification gives them.
+* Hub input hold gets margin from either end of the clock tree, so that the
+  block's models meet every port budget from either reading.
+
+Reset values
+~~~~~~~~~~~~
+
+Four register bits now reset to 1: bits 4 and 5 of ``EARLY`` (48), bit 5 of
+``EARLY_CLP1`` (32) and bit 6 of ``LIMIT`` (64), all in profile 0. Each was a
+scan flop with an active-low reset (``sdfrtp``) and becomes the scan flop of
+the same drive with an active-low set (``sdfstp``) on the same nets. The script
+finds them as the registers that the patched copy's netlist builds with a set
+flop and the 1.0 layout with a reset flop, so the list comes from the RTL.
+
+Set-type flops add no logic and keep each bit the same register, with the same
+polarity, in the same place on its scan chain. Inverted storage would put an
+inverter on each bit's data and output and invert its scan data, and a mux on
+the reset would put logic on the reset net. The cost is width: an
+``sdfstp`` is 0.92 um wider than the ``sdfrtp`` of the same drive, so each
+moves to the nearest free sites. The chain order and the eight chain lengths
+do not change, and the equivalence checks compare each bit with its new reset
+value.
+
+Revision field
+~~~~~~~~~~~~~~
+
+Only bit 20 of the revision reads 1. Synthesis reduced the read select of
+``INFO`` to the bits that were not constant 0, so the read register of bit 20
+has no input from address 0, and a tie cell alone cannot add one. The register
+loads its word when ``access`` is high and ``access_write`` low, so its new
+data input is the old one ORed with that load condition at address 0. Four
+gates build it beside the register: two ``nor4`` and a ``nor3`` decode address
+0 with ``access_write`` low, and an ``a41o`` takes that with ``access`` and
+the old data. The path runs from the access registers through two gates, far
+inside the 12.195 ns period.
+
+Hub input hold
+~~~~~~~~~~~~~~
+
+Release 1.0's models meet hub input hold at ff (``br_rsp_data[47]``) by
+0.035 ns from the port registers' mean clock arrival, and miss by 0.001 ns
+from the early end of the clock tree. The cause is one port path. Its register
+is clocked 0.146 ns after the mean arrival that the port delays count from, and
+hold repair gave it only a ``buf_1``, which met the flow's 0.1 ns margin on
+estimated wires and kept 0.032 ns once extracted. It is the block's worst hold
+path at sign-off. The next input reads 0.086 ns from the tree's end.
+
+The ECO script times the start on extracted wires and gives every input whose
+hold slack at the fast corner is under 0.1 ns, the flow's own hold margin, a
+``dlygate4sd1`` before its register. That covers the 0.036 ns between the two
+readings with 0.064 ns to spare. On 1.0 only ``br_rsp_data[47]`` is under the
+margin, and its setup margin at ss is several nanoseconds.
+
+Place and route
+~~~~~~~~~~~~~~~
+
+The script takes out the fillers and the metal fill and holds every other cell
+where it stands. It places the new and swapped cells with the detailed placer,
+takes the wires off every net whose pins changed or moved, routes those nets
+again with incremental global routing and the detailed router, repairs any
+antenna violation, and lays fillers and metal fill again. It times the start
+and the result on extracted wires (``build/eco/reports``).
+
+The ``[frozen]`` table of the ECO's configuration starts from 1.0's final DEF
+and keeps the ports, pin shapes, pin order, outline, clock tree and start
+placement. The four swapped flops and the fillers that make way are excepted
+from the placement, by name. Logic and netlist are not kept, since the ECO
+changes function.
+
+The ECO's targets were derived before its first run, and stand as goals in its
+configuration.
+
+========================= ======= ====================================================
+Figure                    Maximum Derivation
+========================= ======= ====================================================
+``cells_added``           60      4 revision gates, up to 4 delay cells and 4 antenna
+                                  diodes, and up to 48 fillers in the rows that change
+``cells_removed``         60      the fillers that make way
+``cells_resized``         8       the 4 swapped flops, with room for 4 repair sizings
+``cells_moved``           8       the 4 swapped flops, with room for 4 more
+``nets_rerouted``         150     about 45 nets whose pins change or move (6 on each
+                                  swapped flop, 12 access registers, the read data and
+                                  the delayed port), and up to twice that again for
+                                  neighbours that the router moves
+========================= ======= ====================================================
+
 Size by unit
 ------------
 

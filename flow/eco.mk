@@ -33,3 +33,49 @@ ECO_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(EC
 eco-bench: $(ECO_SRC)/design.json
 	$(call progress,eco sign-off: $(CI_SIGNOFF_CHECKS))
 	$(ECO_SIGNOFF) --only $(CI_SIGNOFF_CHECKS) --out $(ECO)/bench
+
+# Synthesis of the patched copy, the reference netlist for equivalence
+eco-synth: $(ECO_SYNTH)/synth.v
+
+$(ECO_STAMPS)/synth: $(ECO_SRC)/design.json $(PLATFORM)/inputs.sha256 FORCE
+	$(call stamp,$(ECO_SRC)/design.json $(ECO_RTL) $(SYNTH_SCRIPT) tools/tools.mk constraints/$(TOP).sdc $(PLATFORM)/inputs.sha256)
+
+$(ECO_SYNTH)/synth.v: $(ECO_STAMPS)/synth
+	$(call progress,eco: synthesis of the patched copy)
+	@mkdir -p $(ECO_SYNTH) $(ECO_LOGS)
+	rm -rf $@ $(ECO_SYNTH)/synth_stages
+	PLATFORM_DIR=$(PLATFORM) SDC_FILE=constraints/$(TOP).sdc RESULTS_DIR=$(ECO_SYNTH) REPORTS_DIR=$(ECO_SYNTH) \
+	SYNTH_THREADS=$(THREADS) $(SYNTH_TOOL) $(SYNTH_SCRIPT) $(ECO_RTL) 2>&1 | tee $(ECO_LOGS)/synth.log
+	@test -s $@
+	@cat $(ECO_SYNTH)/synth_cells_by_unit.txt
+
+# ECO stage on the final layout of release 1.0
+# Input ports whose hold slack at the fast corner is under this margin get a
+# delay cell before their register; the margin is derived in the plan.
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(ECO) \
+	RESULTS_DIR=$(CURDIR)/$(ECO_RESULTS) \
+	REPORTS_DIR=$(CURDIR)/$(ECO_REPORTS) \
+	LOG_DIR=$(CURDIR)/$(ECO_LOGS) \
+	OBJECTS_DIR=$(CURDIR)/$(ECO)/objects \
+	$(ORFS_TOOLS)
+
+ECO_SETTINGS := ECO_START_DB=$(CURDIR)/$(RESULTS)/6_final.odb ECO_NETLIST=$(CURDIR)/$(ECO_SYNTH)/synth.v \
+	ECO_PORT_HOLD_MARGIN=0.1 ECO_PORT_DELAY_CELL=sky130_fd_sc_hd__dlygate4sd1_1
+
+eco: $(ECO_RESULTS)/final.gds
+
+$(ECO_STAMPS)/eco: $(RESULTS)/final.gds $(ECO_SYNTH)/synth.v FORCE
+	$(call stamp,$(RESULTS)/6_final.odb $(ECO_SYNTH)/synth.v flow/eco.tcl flow/eco.mk $(ROUTE_CONFIG) flow/gds_pins.py)
+
+$(ECO_RESULTS)/final.gds: $(ECO_STAMPS)/eco $(GDS_TECH)
+	$(call progress,eco: edit, place and route on the final layout of release 1.0)
+	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	rm -f $(ECO_RESULTS)/6_* $(ECO_RESULTS)/final.*
+	$(ECO_SETTINGS) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(call progress,eco: GDS)
+	$(ECO_ORFS) do-gds KLAYOUT_TECH_FILE=$(CURDIR)/$(GDS_TECH)
+	cp $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/final.def
+	klayout -zz -r flow/gds_pins.py -rd source=$(ECO_RESULTS)/6_final.gds -rd target=$@ | tee $(ECO_LOGS)/6_gds_pins.log
+	@test -s $(ECO_RESULTS)/final.def && test -s $@
