@@ -191,6 +191,7 @@ ci:
 	$(call progress,ci: start)
 	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory counters
+	$(MAKE) --no-print-directory eco-bench
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory floorplan
 	$(MAKE) --no-print-directory place

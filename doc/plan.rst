@@ -824,11 +824,14 @@ Only bit 20 of the revision reads 1. Synthesis reduced the read select of
 ``INFO`` to the bits that were not constant 0, so the read register of bit 20
 has no input from address 0, and a tie cell alone cannot add one. The register
 loads its word when ``access`` is high and ``access_write`` low, so its new
-data input is the old one ORed with that load condition at address 0. Four
-gates build it beside the register: two ``nor4`` and a ``nor3`` decode address
-0 with ``access_write`` low, and an ``a41o`` takes that with ``access`` and
-the old data. The path runs from the access registers through two gates, far
-inside the 12.195 ns period.
+data input is the old one ORed with that load condition at address 0. Five
+gates build it. Two ``nor4`` and a ``nor3`` decode address 0 with
+``access_write`` low, and an ``and4`` adds ``access``. These four stand beside
+the access registers, whose nets also carry the register block's write decode
+on the block's longest paths, so that those nets gain only a short stub. An
+``or2`` beside the read register joins the old data. The first try placed all
+the gates at the read register, 130 um from the access registers, and the
+longer ``access_address[1]`` net cost the worst setup path 0.41 ns.
 
 Hub input hold
 ~~~~~~~~~~~~~~
@@ -869,7 +872,7 @@ configuration.
 ========================= ======= ====================================================
 Figure                    Maximum Derivation
 ========================= ======= ====================================================
-``cells_added``           60      4 revision gates, up to 4 delay cells and 4 antenna
+``cells_added``           60      5 revision gates, up to 4 delay cells and 4 antenna
                                   diodes, and up to 48 fillers in the rows that change
 ``cells_removed``         60      the fillers that make way
 ``cells_resized``         8       the 4 swapped flops, with room for 4 repair sizings

@@ -79,3 +79,42 @@ $(ECO_RESULTS)/final.gds: $(ECO_STAMPS)/eco $(GDS_TECH)
 	cp $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/final.def
 	klayout -zz -r flow/gds_pins.py -rd source=$(ECO_RESULTS)/6_final.gds -rd target=$@ | tee $(ECO_LOGS)/6_gds_pins.log
 	@test -s $(ECO_RESULTS)/final.def && test -s $@
+
+# ----------------------------------------------------------------------------
+# Sign-off of the ECO layout
+
+.PHONY: eco-signoff eco-signoff-command eco-final-check eco-scan-shift eco-reset-xcheck eco-clock-tree eco-sram-pin-slew
+
+ECO_SIGNOFF_OUT = $(BUILD)/signoff/$(ECO_NAME)
+ECO_CHECKS = $(ECO)/final_check
+
+# The checks of the final layout, run on the ECO layout with its own
+# parasitics; the floorplan and chain list are release 1.0's
+ECO_LAYOUT = RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) FINAL_CHECKS=$(ECO_CHECKS) PARASITICS=$(ECO_SIGNOFF_OUT)/parasitics
+
+ECO_SIGNOFF_PARTS := eco eco-signoff-command eco-final-check eco-scan-shift eco-reset-xcheck eco-clock-tree eco-sram-pin-slew
+
+# Only a verdict of SIGNOFF PASS passes this part, as for release 1.0
+eco-signoff-command:
+	$(call progress,eco sign-off command)
+	@mkdir -p $(BUILD)/signoff
+	$(ECO_SIGNOFF) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff/$(ECO_NAME).log
+	@tail -n 1 $(BUILD)/signoff/$(ECO_NAME).log | grep -q '^SIGNOFF PASS'
+
+eco-final-check:
+	cp $(RESULTS)/floorplan.json $(ECO_RESULTS)/floorplan.json
+	cp $(REPORTS)/scan_chains.txt $(ECO_REPORTS)/scan_chains.txt
+	$(MAKE) --no-print-directory final-check $(ECO_LAYOUT)
+
+eco-scan-shift:
+	$(MAKE) --no-print-directory scan-shift-final $(ECO_LAYOUT) SCAN_SHIFT_WORK=$(ECO)/scan_shift
+
+eco-reset-xcheck:
+	$(call progress,four-state run of the patched RTL through reset)
+	$(PYTHON) scripts/reset_xcheck.py --sim "$(SIM)" --design $(ECO_SRC)/design.json --work $(ECO)/reset_xcheck
+
+eco-clock-tree:
+	$(MAKE) --no-print-directory clock-tree $(ECO_LAYOUT)
+
+eco-sram-pin-slew:
+	$(MAKE) --no-print-directory sram-pin-slew $(ECO_LAYOUT)

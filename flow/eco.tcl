@@ -43,23 +43,27 @@ proc extract_and_report {stage} {
     report_checks -scenes $corner -path_delay min -group_path_count 5 -format end >> $file
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
-  puts "eco: $stage: setup [format %.3f [sta::worst_slack_cmd max]] ns, hold [format %.3f [sta::worst_slack_cmd min]] ns"
+  puts "eco: $stage: setup [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
 }
 extract_and_report start
 
 # Find a register by its name in the RTL
+# Register instances carry their name and a suffix for their kind.
+set registers [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {"\\" ""} [$inst getName]]
+  set end [string first {$_} $name]
+  if {$end > 0} {
+    dict lappend registers [string range $name 0 [expr {$end - 1}]] $inst
+  }
+}
+
 proc register_instance {name} {
-  global block
-  set found {}
-  foreach inst [$block getInsts] {
-    if {[string first "$name\$" [$inst getName]] == 0} {
-      lappend found $inst
-    }
+  global registers
+  if {![dict exists $registers $name] || [llength [dict get $registers $name]] != 1} {
+    fail "register $name matches [expr {[dict exists $registers $name] ? [llength [dict get $registers $name]] : 0}] instances"
   }
-  if {[llength $found] != 1} {
-    fail "register $name matches [llength $found] instances"
-  }
-  return [lindex $found 0]
+  return [lindex [dict get $registers $name] 0]
 }
 
 proc pin_net {inst pin} {
@@ -93,7 +97,8 @@ global_route -start_incremental
 # Swap the registers whose reset value changed to set-type flops
 # The patched design's netlist gives the registers that now reset to 1. In the
 # layout each is a scan flop with an active-low reset, so it becomes the scan
-# flop of the same drive with an active-low set, on the same nets.
+# flop of the same drive with an active-low set, on the same nets. The core
+# reset tree is held dont-touch, so its net is released for the swap alone.
 set handle [open $::env(ECO_NETLIST)]
 set netlist [read $handle]
 close $handle
@@ -116,8 +121,14 @@ foreach name $set_registers {
   set location [$inst getLocation]
   set orient [$inst getOrient]
   set nets [dict create]
+  set held_nets {}
   foreach pin {D Q SCD SCE CLK RESET_B} {
-    dict set nets $pin [pin_net $inst $pin]
+    set net [pin_net $inst $pin]
+    dict set nets $pin $net
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend held_nets $net
+    }
   }
   odb::dbInst_destroy $inst
   set inst [odb::dbInst_create $block $new_master $inst_name]
@@ -127,6 +138,9 @@ foreach name $set_registers {
   }
   [$inst findITerm SET_B] connect [dict get $nets RESET_B]
   touch [dict get $nets RESET_B]
+  foreach net $held_nets {
+    $net setDoNotTouch 1
+  }
   $inst setOrient $orient
   $inst setLocation {*}$location
   $inst setPlacementStatus PLACED
@@ -152,27 +166,54 @@ for {set bit 0} {$bit < 10} {incr bit} {
 set access [pin_net [register_instance u_regs.access] Q]
 set access_write [pin_net [register_instance u_regs.access_write] Q]
 
-proc add_gate {master name inputs output} {
-  global block read_register moved_cells
+# Place each gate at the middle of its input drivers, so that the access
+# registers' nets, which also carry the register block's decode, get only a
+# short stub; the last gate stands at the read register.
+proc driver_middle {nets} {
+  set xs {}
+  set ys {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
+proc add_gate {master name inputs output location} {
+  global block moved_cells
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__$master] $name]
   foreach {pin net} $inputs {
     [$inst findITerm $pin] connect $net
     touch $net
   }
   set net [odb::dbNet_create $block $output]
-  [$inst findITerm [expr {[string match a41o* $master] ? "X" : "Y"}]] connect $net
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      [$inst findITerm [$mterm getName]] connect $net
+    }
+  }
   touch $net
-  $inst setLocation {*}[$read_register getLocation]
+  $inst setLocation {*}$location
   $inst setPlacementStatus PLACED
   lappend moved_cells $inst
   note "added $name ($master)"
   return $net
 }
 
-set low_zero [add_gate nor4_1 eco1_revision_low [list A [lindex $address 0] B [lindex $address 1] C [lindex $address 2] D [lindex $address 3]] eco1_address_low_zero]
-set middle_zero [add_gate nor4_1 eco1_revision_middle [list A [lindex $address 4] B [lindex $address 5] C [lindex $address 6] D [lindex $address 7]] eco1_address_middle_zero]
-set high_zero [add_gate nor3_1 eco1_revision_high [list A [lindex $address 8] B [lindex $address 9] C $access_write] eco1_read_high_zero]
-set new_data [add_gate a41o_1 eco1_revision_read [list A1 $low_zero A2 $middle_zero A3 $high_zero A4 $access B1 $old_data] eco1_read_fixed_20]
+set inputs [list A [lindex $address 0] B [lindex $address 1] C [lindex $address 2] D [lindex $address 3]]
+set low_zero [add_gate nor4_1 eco1_revision_low $inputs eco1_address_low_zero [driver_middle [lrange $address 0 3]]]
+set inputs [list A [lindex $address 4] B [lindex $address 5] C [lindex $address 6] D [lindex $address 7]]
+set middle_zero [add_gate nor4_1 eco1_revision_middle $inputs eco1_address_middle_zero [driver_middle [lrange $address 4 7]]]
+set inputs [list A [lindex $address 8] B [lindex $address 9] C $access_write]
+set high_zero [add_gate nor3_1 eco1_revision_high $inputs eco1_read_high_zero [driver_middle [list [lindex $address 8] [lindex $address 9] $access_write]]]
+set inputs [list A $low_zero B $middle_zero C $high_zero D $access]
+set info_read [add_gate and4_1 eco1_revision_select $inputs eco1_info_read [driver_middle [list $low_zero $middle_zero $high_zero $access]]]
+set new_data [add_gate or2_1 eco1_revision_read [list A $old_data B $info_read] eco1_read_fixed_20 [$read_register getLocation]]
 [$read_register findITerm D] disconnect
 [$read_register findITerm D] connect $new_data
 note "connected [$read_register getName]/D to [$new_data getName], from [$old_data getName]"

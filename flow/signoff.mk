@@ -20,9 +20,10 @@ SRAM_LIBS = $(wildcard $(PLATFORM)/macros/*_TT_1p8V_25C.lib)
 corner_libs = $(PLATFORM)/lib/sky130_fd_sc_hd__$1.lib $(SRAM_LIBS)
 
 # Build to the GDS, sign off, and run the project's own checks of the final
-# layout. Every part runs even when an earlier one fails, and the summary
-# gives one line for each.
-SIGNOFF_PARTS := signoff-build signoff-command final-check scan-shift-final reset-xcheck clock-tree sram-pin-slew
+# layout, first of release 1.0 and then of ECO 1 on it. Every part runs even
+# when an earlier one fails, and the summary gives one line for each.
+SIGNOFF_PARTS = signoff-build signoff-command final-check scan-shift-final reset-xcheck clock-tree sram-pin-slew \
+	$(ECO_SIGNOFF_PARTS)
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/summary.txt; \
@@ -53,10 +54,12 @@ final-check:
 		--def $(RESULTS)/final.def --write-chains $(FINAL_CHECKS)/scan_chains.txt
 
 # Scan shift through every chain of the final netlist
+SCAN_SHIFT_WORK = $(BUILD)/scan_shift_final
+
 scan-shift-final:
 	$(call progress,scan shift through every chain of the final netlist)
 	$(PYTHON) scripts/scan_shift.py --sim "$(SIM)" --netlist $(RESULTS)/6_final.v \
-		--chains $(FINAL_CHECKS)/scan_chains.txt --work $(BUILD)/scan_shift_final
+		--chains $(FINAL_CHECKS)/scan_chains.txt --work $(SCAN_SHIFT_WORK)
 
 # Insertion delay and skew of both clocks at the slow corner
 clock-tree:
