@@ -825,13 +825,15 @@ Only bit 20 of the revision reads 1. Synthesis reduced the read select of
 has no input from address 0, and a tie cell alone cannot add one. The register
 loads its word when ``access`` is high and ``access_write`` low, so its new
 data input is the old one ORed with that load condition at address 0. Five
-gates build it. Two ``nor4`` and a ``nor3`` decode address 0 with
-``access_write`` low, and an ``and4`` adds ``access``. These four stand beside
-the access registers, whose nets also carry the register block's write decode
-on the block's longest paths, so that those nets gain only a short stub. An
-``or2`` beside the read register joins the old data. The first try placed all
-the gates at the read register, 130 um from the access registers, and the
-longer ``access_address[1]`` net cost the worst setup path 0.41 ns.
+gates build it. Two ``or4`` and an ``or3`` find a set address bit or a write,
+and an ``or4b`` of drive 2 adds ``access`` low, which gives the inverse of the
+load condition at address 0 and drives it 150 um to the read register. These four stand beside the access registers, whose
+nets also carry the register block's write decode on the block's longest
+paths, so that those nets gain only a short stub. A ``nand2b`` beside the read
+register joins the old data. The first try placed the gates at the read
+register, 130 um from the access registers, and the longer
+``access_address[1]`` net cost the worst setup path 0.41 ns. A ``nor4``
+decode in their place broke the 0.5 ns slew limit (0.757 ns).
 
 Hub input hold
 ~~~~~~~~~~~~~~

@@ -92,7 +92,18 @@ ECO_CHECKS = $(ECO)/final_check
 # parasitics; the floorplan and chain list are release 1.0's
 ECO_LAYOUT = RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) FINAL_CHECKS=$(ECO_CHECKS) PARASITICS=$(ECO_SIGNOFF_OUT)/parasitics
 
-ECO_SIGNOFF_PARTS := eco eco-signoff-command eco-final-check eco-scan-shift eco-reset-xcheck eco-clock-tree eco-sram-pin-slew
+ECO_SIGNOFF_PARTS := eco-image eco-signoff-command eco-final-check eco-scan-shift eco-reset-xcheck eco-clock-tree eco-sram-pin-slew
+
+# The ECO's parts of make signoff alone, on a release 1.0 layout already built
+eco-signoff:
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/eco_summary.txt; \
+	for part in $(ECO_SIGNOFF_PARTS); do \
+		if $(MAKE) --no-print-directory $$part 2>&1 | tee $(SIGNOFF_LOGS)/$$part.log; then result=PASS; else result=FAIL; fi; \
+		echo "$$result  $$part: $$(grep -v '^make' $(SIGNOFF_LOGS)/$$part.log | grep . | tail -n 1)" >> $(SIGNOFF_LOGS)/eco_summary.txt; \
+	done
+	$(call progress,make eco-signoff: summary)
+	@cat $(SIGNOFF_LOGS)/eco_summary.txt
+	@! grep -q '^FAIL' $(SIGNOFF_LOGS)/eco_summary.txt
 
 # Only a verdict of SIGNOFF PASS passes this part, as for release 1.0
 eco-signoff-command:
@@ -118,3 +129,12 @@ eco-clock-tree:
 
 eco-sram-pin-slew:
 	$(MAKE) --no-print-directory sram-pin-slew $(ECO_LAYOUT)
+
+# Picture of the ECO layout, drawn like release 1.0's
+eco-image: $(ECO_REPORTS)/final.png
+
+$(ECO_REPORTS)/final.png: $(ECO_RESULTS)/final.gds flow/layout_image.tcl
+	$(call progress,drawing the ECO layout)
+	TECH_LEF=$(PLATFORM)/lef/sky130_fd_sc_hd.tlef SC_LEF=$(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
+	ADDITIONAL_LEFS="$(wildcard $(PLATFORM)/macros/*.lef)" LAYOUT_IMAGE_DEF=$(ECO_RESULTS)/final.def LAYOUT_IMAGE=$@ \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/layout_image.tcl > $(ECO_LOGS)/final_image.log 2>&1

@@ -156,7 +156,9 @@ if {$swapped == 0} {
 # INFO is address 0, and its bit 20 is the only revision bit that reads 1. The
 # read register of that bit loads its word when access is high and
 # access_write low, so it also loads 1 when the address is 0:
-# D = D_old | (access & !access_write & access_address == 0).
+# D = D_old | (access & !access_write & access_address == 0). Gates with OR
+# inputs build the inverse of that condition, since a NOR4 output is too slow
+# for the slew limit.
 set read_register [register_instance {u_regs.read_fixed[20]}]
 set old_data [pin_net $read_register D]
 set address {}
@@ -206,14 +208,14 @@ proc add_gate {master name inputs output location} {
 }
 
 set inputs [list A [lindex $address 0] B [lindex $address 1] C [lindex $address 2] D [lindex $address 3]]
-set low_zero [add_gate nor4_1 eco1_revision_low $inputs eco1_address_low_zero [driver_middle [lrange $address 0 3]]]
+set low_set [add_gate or4_1 eco1_revision_low $inputs eco1_address_low_set [driver_middle [lrange $address 0 3]]]
 set inputs [list A [lindex $address 4] B [lindex $address 5] C [lindex $address 6] D [lindex $address 7]]
-set middle_zero [add_gate nor4_1 eco1_revision_middle $inputs eco1_address_middle_zero [driver_middle [lrange $address 4 7]]]
+set middle_set [add_gate or4_1 eco1_revision_middle $inputs eco1_address_middle_set [driver_middle [lrange $address 4 7]]]
 set inputs [list A [lindex $address 8] B [lindex $address 9] C $access_write]
-set high_zero [add_gate nor3_1 eco1_revision_high $inputs eco1_read_high_zero [driver_middle [list [lindex $address 8] [lindex $address 9] $access_write]]]
-set inputs [list A $low_zero B $middle_zero C $high_zero D $access]
-set info_read [add_gate and4_1 eco1_revision_select $inputs eco1_info_read [driver_middle [list $low_zero $middle_zero $high_zero $access]]]
-set new_data [add_gate or2_1 eco1_revision_read [list A $old_data B $info_read] eco1_read_fixed_20 [$read_register getLocation]]
+set high_set [add_gate or3_1 eco1_revision_high $inputs eco1_read_high_set [driver_middle [list [lindex $address 8] [lindex $address 9] $access_write]]]
+set inputs [list A $low_set B $middle_set C $high_set D_N $access]
+set not_info_read [add_gate or4b_2 eco1_revision_select $inputs eco1_not_info_read [driver_middle [list $low_set $middle_set $high_set $access]]]
+set new_data [add_gate nand2b_1 eco1_revision_read [list A_N $old_data B $not_info_read] eco1_read_fixed_20 [$read_register getLocation]]
 [$read_register findITerm D] disconnect
 [$read_register findITerm D] connect $new_data
 note "connected [$read_register getName]/D to [$new_data getName], from [$old_data getName]"

@@ -99,6 +99,18 @@ VIEW_SOURCES = $(RESULTS)/final.gds $(RESULTS)/6_final.odb \
 # Number of the run that the views come from, such as make views RUN=48
 RUN ?=
 
+# Release whose views are written: make views writes release 1.1, the ECO 1
+# layout, and make views-1.0 writes release 1.0 into a folder of its own
+RELEASE ?= 1.0
+
+.PHONY: views-1.0 views-write
+
+views:
+	$(MAKE) --no-print-directory views-write $(ECO_LAYOUT) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) RELEASE=1.1
+
+views-1.0:
+	$(MAKE) --no-print-directory views-write VIEWS=$(BUILD)/views_1.0 VIEWS_WORK=$(BUILD)/views_1.0_work RELEASE=1.0
+
 # Write the timing model of corner $1 in a session of its own
 define view_model
 VIEW_CORNER=$1 VIEW_LIBS="$(call corner_libs,$1)" VIEW_DB=$(RESULTS)/6_final.odb VIEW_SPEF=$(PARASITICS)/$1.spef \
@@ -111,8 +123,8 @@ define VIEWS_README
 Cell queue manager views
 ========================
 
-``make views`` wrote these views of the block from the final layout in
-``$(RESULTS)``, at commit $(shell git describe --always --dirty 2>/dev/null), and
+These are the views of release $(RELEASE) of the block, written from the final
+layout in ``$(RESULTS)`` at commit $(shell git describe --always --dirty 2>/dev/null), and
 from the parasitics that the sign-off command extracted in ``$(PARASITICS)``.
 
 Run: $(or $(RUN),not given; ``make views RUN=N`` names it)
@@ -148,8 +160,8 @@ or end there.
 and summary are in ``$(VIEWS_WORK)``.
 endef
 
-views: export VIEWS_README_TEXT = $(VIEWS_README)
-views:
+views-write: export VIEWS_README_TEXT = $(VIEWS_README)
+views-write:
 	$(call progress,hand-off views)
 	@for file in $(VIEW_SOURCES); do test -s $$file || { echo "views: missing $$file"; exit 1; }; done
 	@test -n "$(SRAM_LIBS)" || { echo "views: no SRAM Liberty views in $(PLATFORM)/macros"; exit 1; }

@@ -10,9 +10,8 @@ gds = "build/eco/results/final.gds"
 [frozen]
 start = "build/flow/results/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_regs.g_profile[0].early_value[4]*", "u_regs.g_profile[0].early_value[5]*", "u_regs.g_profile[0].early_clp1_value[5]*",
-    "u_regs.g_profile[0].limit_value[6]*", "FILLER_*"]
-reason = "the four profile 0 threshold flops that became set-type flops are wider and move to the nearest free sites; fillers are laid again around the changed cells"
+except = ["u_regs.g_profile[0].early_value[5]*"]
+reason = "a threshold flop of profile 0 that became a set-type flop is 0.92 um wider and moved to the nearest free sites; the other three fit where they stood"
 
 # Targets of the ECO, derived in the plan before its first run
 [[goal]]
