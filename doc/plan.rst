@@ -864,8 +864,9 @@ and the result on extracted wires (``build/eco/reports``).
 
 The ``[frozen]`` table of the ECO's configuration starts from 1.0's final DEF
 and keeps the ports, pin shapes, pin order, outline, clock tree and start
-placement. The four swapped flops and the fillers that make way are excepted
-from the placement, by name. Logic and netlist are not kept, since the ECO
+placement. Three of the swapped flops fit where they stood, and the one that
+moves is excepted from the placement by name. The sign-off command leaves
+fillers out of the comparison. Logic and netlist are not kept, since the ECO
 changes function.
 
 The ECO's targets were derived before its first run, and stand as goals in its

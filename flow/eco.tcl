@@ -286,7 +286,7 @@ foreach net [dict values $touched_nets] {
   }
 }
 note "[dict size $touched_nets] nets routed again"
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
 
 # Check antennas on the new wires, and repair any
