@@ -138,3 +138,8 @@ $(ECO_REPORTS)/final.png: $(ECO_RESULTS)/final.gds flow/layout_image.tcl
 	TECH_LEF=$(PLATFORM)/lef/sky130_fd_sc_hd.tlef SC_LEF=$(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
 	ADDITIONAL_LEFS="$(wildcard $(PLATFORM)/macros/*.lef)" LAYOUT_IMAGE_DEF=$(ECO_RESULTS)/final.def LAYOUT_IMAGE=$@ \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/layout_image.tcl > $(ECO_LOGS)/final_image.log 2>&1
+
+# Electromigration of the ECO layout
+.PHONY: eco-em
+eco-em:
+	$(MAKE) --no-print-directory em $(ECO_LAYOUT) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) EM_WORK=$(ECO)/em

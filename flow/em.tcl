@@ -1,4 +1,4 @@
-# Supply grid currents for electromigration
+# Electromigration currents
 
 # Check the inputs
 foreach name {TECH_LEF SC_LEF ADDITIONAL_LEFS EM_DEF EM_LIBS EM_SDC EM_SPEF EM_ACTIVITY EM_RESISTANCE EM_SUPPLY EM_SRAM_MW EM_DIR} {
@@ -51,9 +51,16 @@ source $::env(EM_ACTIVITY)
 # Report pins that the power engine leaves without activity
 # The engine ignores the activity given to cells fed by an SRAM read port,
 # directly or through buffers and inverters, because the SRAMs' views clock
-# their outputs on the falling edge. Those cells count leakage only. Any other
-# pin without activity stops the run.
+# their outputs on the falling edge. Those cells count leakage only, and the
+# SRAMs' own read data pins do not matter, because their power is set below.
+# Any other pin without activity stops the run.
+set visited {}
 proc fed_by_sram {inst} {
+    global visited
+    if {[dict exists $visited $inst]} {
+        return [dict get $visited $inst]
+    }
+    dict set visited $inst 0
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
             continue
@@ -63,11 +70,10 @@ proc fed_by_sram {inst} {
                 continue
             }
             set driver [$other getInst]
-            if {[[$driver getMaster] isBlock]} {
-                return 1
-            }
             set pin [get_pins -quiet [string map {\\ {}} [$driver getName]]/[[$other getMTerm] getName]]
-            if {$pin ne "" && [lindex [get_property $pin activity] 2] eq "unknown" && [fed_by_sram $driver]} {
+            if {[[$driver getMaster] isBlock]
+                || ($pin ne "" && [lindex [get_property $pin activity] 2] eq "unknown" && [fed_by_sram $driver])} {
+                dict set visited $inst 1
                 return 1
             }
         }
@@ -90,6 +96,9 @@ foreach pin [get_pins -hierarchical *] {
         continue
     }
     set inst [$block findInst [get_full_name [$pin instance]]]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+        continue
+    }
     if {$inst ne "NULL" && [fed_by_sram $inst]} {
         dict set sram_fed [$inst getName] 1
         continue
@@ -105,6 +114,45 @@ if {$unannotated > 0} {
     exit 1
 }
 report_power
+
+# Write each signal net's charge and toggle rate
+# The report bounds each net's RMS current from these, so the driver pin's
+# fastest transition and the whole net's capacitance are taken.
+set period [tcl::mathfunc::min {*}[lmap clock [all_clocks] {get_property $clock period}]]
+set table [open $::env(EM_DIR)/signals.tsv w]
+puts $table "net\tdriver\tcapacitance_ff\tslew_ns\ttransitions_per_s"
+set input_ports {}
+foreach port [$block getBTerms] {
+    if {[$port getIoType] eq "INPUT" && [$port getNet] ne "NULL"} {
+        dict set input_ports [[$port getNet] getName] [get_ports [$port getName]]
+    }
+}
+set count 0
+set supplies [lmap net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    $net getName
+}]
+foreach net [get_nets *] {
+    if {[get_full_name $net] in $supplies} {
+        continue
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[dict exists $input_ports [get_full_name $net]]} {
+        lappend drivers [dict get $input_ports [get_full_name $net]]
+    }
+    if {[llength $drivers] != 1} {
+        puts $table [join [list [get_full_name $net] none 0 0 0] \t]
+        continue
+    }
+    set driver [lindex $drivers 0]
+    set capacitance [expr {[$net capacitance [sta::cmd_scene] max] * 1e15}]
+    set slew [get_property $driver slew_min]
+    set rate [lindex [get_property $driver activity] 0]
+    puts $table [join [list [get_full_name $net] [get_full_name $driver] [format %.3f $capacitance] $slew $rate] \t]
+    incr count
+}
+close $table
+puts "em: $count signal nets with one driver written"
 
 # Set the kit's sheet and cut resistances
 # The technology LEF gives no resistance for the cut layers, and the solver
@@ -124,28 +172,41 @@ foreach {layer name} $kit_names {
         exit 1
     }
     [$tech findLayer $layer] setResistance [dict get $kit_values $name]
-    puts "em: $layer [dict get $kit_values $name] ohm"
 }
+puts "em: kit resistances [lmap {layer name} $kit_names {list $layer [dict get $kit_values $name]}]"
 
 # Take each SRAM at its workload power and the specification's 4 mW more
 # The SRAMs have a typical 1.8 V view only, so their power is scaled to the
-# supply as dynamic power is, by the square of the voltage.
+# supply as dynamic power is, by the square of the voltage. The solver adds
+# the power given here to what the views give, so only the difference is
+# given. The report checks the total current against total_power_w.
 set sram_scale [expr {($supply / 1.8) ** 2}]
+set total_power [lindex [sta::design_power [sta::cmd_scene]] 3]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
-    set cell [get_cells [string map {\\ {}} [$inst getName]]]
-    set watts [lindex [sta::instance_power $cell [sta::cmd_scene]] 3]
-    set watts [expr {($watts + $::env(EM_SRAM_MW) * 1e-3) * $sram_scale}]
-    set_pdnsim_inst_power -inst [$inst getName] -power $watts
-    puts [format "em: %s %s at %.3f mW" [$inst getName] [[$inst getMaster] getName] [expr {$watts * 1e3}]]
+    set own [lindex [sta::instance_power [get_cells [$inst getName]] [sta::cmd_scene]] 3]
+    set watts [expr {($own + $::env(EM_SRAM_MW) * 1e-3) * $sram_scale}]
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$watts - $own}]
+    set total_power [expr {$total_power + $watts - $own}]
+    puts [format "em: %s at %.3f mW" [$inst getName] [expr {$watts * 1e3}]]
+}
+puts [format "em: total power %.2f mW" [expr {$total_power * 1e3}]]
+
+# Solve each supply with its met5 straps held at the supply
+set_pdnsim_net_voltage -net VDD -voltage $supply
+set_pdnsim_net_voltage -net VSS -voltage 0
+foreach net_name {VDD VSS} {
+    puts "em: solving $net_name, straps held at the supply"
+    analyze_power_grid -net $net_name -enable_em -em_outfile $::env(EM_DIR)/$net_name.straps.current.csv
 }
 
-# Feed each supply at the two ends of its met5 straps
-# The chip reaches the straps at the block's west and east edges only,
-# because the block's abstract blocks met5 everywhere else. Straps held at
-# the supply over their whole length would carry no current at all.
+# Solve again with the straps fed at their two ends
+# The chip can reach the straps only at the block's west and east edges,
+# because the abstract blocks met5 everywhere else. This feed is the one that
+# loads the straps themselves, which carry no current when they are held at
+# the supply.
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     set feeds 0
@@ -172,41 +233,32 @@ foreach net_name {VDD VSS} {
         }
         $pin setPlacementStatus FIRM
     }
-    puts "em: $net_name fed at $feeds strap ends"
     if {$feeds == 0} {
         puts "em: FAIL: $net_name has no pin shapes to feed it"
         exit 1
     }
-}
-
-# Solve each supply
-set_pdnsim_net_voltage -net VDD -voltage $supply
-set_pdnsim_net_voltage -net VSS -voltage 0
-foreach net_name {VDD VSS} {
-    puts "em: solving $net_name"
-    analyze_power_grid -net $net_name -enable_em \
-        -em_outfile $::env(EM_DIR)/$net_name.current.csv \
-        -voltage_file $::env(EM_DIR)/$net_name.voltage.csv
+    puts "em: solving $net_name, fed at $feeds strap ends"
+    analyze_power_grid -net $net_name -enable_em -em_outfile $::env(EM_DIR)/$net_name.ends.current.csv
 }
 
 # Write the shapes of each supply
-# Each line is a wire (layer and box) or a via (its three layers, box and
-# number of cuts), in um, for the report to find each resistor's width.
-proc layer_of {box} {
-    [$box getTechLayer] getName
+# Each line gives a wire of the grid, a via with its number of cuts, an SRAM
+# supply pin shape or an SRAM outline, in um. The report finds each
+# resistor's width or cuts from them.
+proc microns {values} {
+    global dbu
+    lmap value $values {format %.4f [expr {double($value) / $dbu}]}
 }
 set table [open $::env(EM_DIR)/shapes.tsv w]
-puts $table "net\tkind\tlayers\tx0\ty0\tx1\ty1\tcuts"
+puts $table "net\tkind\tobject\tx0\ty0\tx1\ty1\tcuts"
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     set count 0
     foreach wire [$net getSWires] {
         foreach box [$wire getWires] {
-            set corners [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
-                format %.4f [expr {double($value) / $dbu}]
-            }]
+            set corners [microns [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
             if {![$box isVia]} {
-                puts $table [join [list $net_name wire [layer_of $box] {*}$corners 0] \t]
+                puts $table [join [list $net_name wire [[$box getTechLayer] getName] {*}$corners 0] \t]
                 incr count
                 continue
             }
@@ -217,22 +269,69 @@ foreach net_name {VDD VSS} {
             set layers {}
             set cuts 0
             foreach part [$via getBoxes] {
-                set layer [layer_of $part]
+                set layer [$part getTechLayer]
                 if {$layer ni $layers} {
                     lappend layers $layer
                 }
-                if {[[$part getTechLayer] getType] eq "CUT"} {
+                if {[$layer getType] eq "CUT"} {
                     incr cuts
                 }
             }
-            set layers [lsort -command {apply {{a b} {
-                expr {[[[ord::get_db_tech] findLayer $a] getNumber] - [[[ord::get_db_tech] findLayer $b] getNumber]}
-            }}} $layers]
-            puts $table [join [list $net_name via [join $layers ,] {*}$corners $cuts] \t]
+            set layers [lsort -command {apply {{a b} {expr {[$a getNumber] - [$b getNumber]}}}} $layers]
+            puts $table [join [list $net_name via [join [lmap layer $layers {$layer getName}] ,] {*}$corners $cuts] \t]
             incr count
         }
     }
-    puts "em: $net_name has $count wire and via shapes"
+
+    # Add the SRAMs' supply pins, which the solver takes as wires too
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set width [$master getWidth]
+        set height [$master getHeight]
+        set orient [$inst getOrient]
+        if {$orient ni {R0 MX MY R180}} {
+            puts "em: FAIL: [$inst getName] has orientation $orient"
+            exit 1
+        }
+        puts $table [join [list $net_name sram [$inst getName] {*}[microns [list $x $y [expr {$x + $width}] [expr {$y + $height}]]] 0] \t]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne $net} {
+                continue
+            }
+            foreach pin [[$iterm getMTerm] getMPins] {
+                foreach box [$pin getGeometry] {
+                    set x0 [$box xMin]
+                    set x1 [$box xMax]
+                    set y0 [$box yMin]
+                    set y1 [$box yMax]
+                    if {$orient in {MY R180}} {
+                        lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+                    }
+                    if {$orient in {MX R180}} {
+                        lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+                    }
+                    set corners [microns [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]]
+                    puts $table [join [list $net_name pin [[$box getTechLayer] getName] {*}$corners 0] \t]
+                    incr count
+                }
+            }
+        }
+    }
+    puts "em: $net_name has $count shapes"
 }
+close $table
+
+# Write the conditions of the run
+set table [open $::env(EM_DIR)/conditions.tsv w]
+puts $table "supply_v\t$supply"
+puts $table "period_ns\t$period"
+puts $table "cell_libraries\t[lmap library $::env(EM_LIBS) {file tail $library}]"
+puts $table "sram_added_mw\t$::env(EM_SRAM_MW)"
+puts $table "sram_fed_cells\t[dict size $sram_fed]"
+puts $table "total_power_w\t$total_power"
 close $table
 puts "em: done"

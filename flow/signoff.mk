@@ -262,3 +262,28 @@ view-check-spef-%:
 view-check-budgets:
 	$(PYTHON) scripts/liberty_ports.py --sdc $(call view_file,$(TOP).sdc) --arrivals $(SIGNOFF_OUT)/report.json \
 		$(call view_file,$(TOP)_$(SLOW_CORNER).lib) $(call view_file,$(TOP)_$(FAST_CORNER).lib)
+
+# ----------------------------------------------------------------------------
+# Electromigration of the final layout: supply grid currents, and a bound on
+# each signal net's RMS current
+# The workload's activity and the slow corner's parasitics come from the
+# sign-off command's run on the same layout. The cells are taken at 1.95 V and
+# 100 C, the highest supply and temperature of the corners, for the most
+# current.
+EM_WORK ?= $(BUILD)/em
+EM_CORNER := ff_100C_1v95
+EM_SUPPLY := 1.95
+
+.PHONY: em
+em:
+	$(call progress,electromigration of the final layout at $(EM_CORNER))
+	@mkdir -p $(EM_WORK)
+	TECH_LEF=$(PLATFORM)/lef/sky130_fd_sc_hd.tlef SC_LEF=$(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
+	ADDITIONAL_LEFS="$(wildcard $(PLATFORM)/macros/*.lef)" EM_DEF=$(RESULTS)/6_final.def \
+	EM_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(EM_CORNER).lib $(SRAM_LIBS)" \
+	EM_SDC=constraints/func.sdc EM_SPEF=$(PARASITICS)/$(SLOW_CORNER).spef EM_ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl \
+	EM_RESISTANCE=$(PDK_ROOT)/sky130A/libs.tech/ngspice/r+c/res_typical__cap_typical.spice \
+	EM_SUPPLY=$(EM_SUPPLY) EM_SRAM_MW=4.0 EM_DIR=$(EM_WORK) \
+	$(OPENROAD) -no_init -threads $(THREADS) -exit flow/em.tcl 2>&1 | tee $(EM_WORK)/em.log | grep --line-buffered '^em:' \
+		|| { tail -n 20 $(EM_WORK)/em.log; exit 1; }
+	$(PYTHON) scripts/em_report.py --dir $(EM_WORK) --lef $(PLATFORM)/lef/sky130_fd_sc_hd.tlef --out $(EM_WORK)/report.txt
