@@ -16,3 +16,20 @@ cqm,setup_slack_ns,0.57953
 cqm,synth_cells,26352
 cqm,timed_endpoints,38025
 cqm,wire_length_um,2.77378e+06
+cqm_eco1,bench_dequeue_mcells_per_s,11.71
+cqm_eco1,bench_dequeue_to_read_cycles,5
+cqm_eco1,bench_enqueue_event_cycles,5
+cqm_eco1,bench_enqueue_mcells_per_s,11.71
+cqm_eco1,cell_area_um2,458572
+cqm_eco1,core_area_um2,4.86374e+06
+cqm_eco1,die_area_um2,4.9812e+06
+cqm_eco1,excepted_endpoints,8838
+cqm_eco1,exceptions,10
+cqm_eco1,hold_slack_ns,0.092878
+cqm_eco1,max_delays_ns,12.195
+cqm_eco1,period_ns,12.195
+cqm_eco1,power_mw,82.9215
+cqm_eco1,setup_slack_ns,0.579541
+cqm_eco1,synth_cells,26339
+cqm_eco1,timed_endpoints,38025
+cqm_eco1,wire_length_um,2.77423e+06
