@@ -175,10 +175,12 @@ bench:
 COUNTER_BENCH := $(BUILD)/counter_bench
 CELL_MODELS := $(addprefix $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/,primitives.v sky130_fd_sc_hd.v)
 
+COUNTER_TB := tb/cqm_counter_tb.sv
+
 counters:
 	$(call progress,discard counters at their maximum)
 	@mkdir -p $(COUNTER_BENCH)
-	$(SIM) --top cqm_counter_tb -D FUNCTIONAL -D UNIT_DELAY= $(CELL_MODELS) $(wildcard tb/macros/*.sv) $(RTL) tb/cqm_counter_tb.sv \
+	$(SIM) --top cqm_counter_tb -D FUNCTIONAL -D UNIT_DELAY= $(CELL_MODELS) $(wildcard tb/macros/*.sv) $(RTL) $(COUNTER_TB) \
 		2>&1 | tee $(COUNTER_BENCH)/run.log
 	@tail -n 5 $(COUNTER_BENCH)/run.log | grep -q '^BENCH PASS' || { echo "counters: no BENCH PASS in $(COUNTER_BENCH)/run.log"; exit 1; }
 
@@ -192,6 +194,7 @@ ci:
 	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory counters
 	$(MAKE) --no-print-directory eco-bench
+	$(MAKE) --no-print-directory eco-counters
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory floorplan
 	$(MAKE) --no-print-directory place

@@ -58,6 +58,19 @@ index d9c78b1..07b4819 100644
                  occupancy_value <= 12'd0;
                  start_value <= 32'd0;
                  mid_value <= 32'd0;
+diff --git a/tb/cqm_counter_tb.sv b/tb/cqm_counter_tb.sv
+index 6300802..4a64aa7 100644
+--- a/tb/cqm_counter_tb.sv
++++ b/tb/cqm_counter_tb.sv
+@@ -255,7 +255,7 @@ module cqm_counter_tb;
+             purged_expected[p] = purged_preset(p);
+             occupancy_expected[p] = 0;
+         end
+-        reg_expect(REG_INFO, 32'(PROFILES) | (32'd2048 << 8), "INFO");
++        reg_expect(REG_INFO, 32'(PROFILES) | (32'd2048 << 8) | (32'd1 << 20), "INFO");
+ 
+         // Give each profile its own circuit and a limit of LIMIT cells
+         $display("counters: profile thresholds and circuits");
 diff --git a/tb/cqm_model_pkg.sv b/tb/cqm_model_pkg.sv
 index 6ca0288..7af1868 100644
 --- a/tb/cqm_model_pkg.sv

@@ -29,6 +29,11 @@ $(ECO_SRC)/design.json: $(ECO_STAMPS)/src
 
 ECO_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
 
+# The discard counter bench on the patched copy
+.PHONY: eco-counters
+eco-counters: $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory counters RTL="$(ECO_RTL)" COUNTER_TB=$(ECO_SRC)/tb/cqm_counter_tb.sv COUNTER_BENCH=$(ECO)/counter_bench
+
 # Checks of the sign-off command on the patched copy, as CI runs them for 1.0
 eco-bench: $(ECO_SRC)/design.json
 	$(call progress,eco sign-off: $(CI_SIGNOFF_CHECKS))
