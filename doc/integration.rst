@@ -5,8 +5,36 @@ The cell queue manager is delivered as one hard block, ``cqm``, with eight
 sky130 SRAM macros inside it. It is instantiated once, between the line-side
 cell hub and the uplink scheduler. Its ports and registers are specified in
 *Cell queue manager interface*. The block is built with 24 profiles, and its
-RTL takes no parameter at the chip level. The figures below come from run 54,
-the closure run named in the README, unless a row says otherwise.
+RTL takes no parameter at the chip level. These notes describe release 1.1,
+the layout of ECO 1 on release 1.0 (run 60, see the README). The figures come
+from run 60, or from run 54, release 1.0's closure run, where ECO 1 left them
+as they were, unless a row says otherwise.
+
+Release 1.1
+-----------
+
+ECO 1 changes the block in place: the outline, pins, pin order, clock trees,
+supply grid and scan chains are those of release 1.0, and every other cell
+stands where it stood. For the chip it changes these:
+
+================== ====================================================================
+Item               Release 1.1 against release 1.0
+================== ====================================================================
+Revision           ``INFO[31:20]`` reads 1; release 1.0 reads 0
+Reset values       Profile 0's ``EARLY``, ``EARLY_CLP1`` and ``LIMIT`` reset to 48, 32
+                   and 64, so that every circuit queues cells after initialization
+                   before software writes a profile; release 1.0 resets them to 0 and
+                   discards every cell until software writes one
+Port timing        Hub input hold at ff is met by 0.086 ns or more from either reading
+                   of the models (release 1.0: 0.035 ns, and -0.001 ns from the tree's
+                   end); every other port figure is within 1 ps of release 1.0
+Views              Take release 1.1's views from ``make views``; ``make views-1.0``
+                   still writes release 1.0's
+================== ====================================================================
+
+Software written for release 1.0 runs unchanged, since it writes its
+thresholds before it sends traffic. A test that expects cells to be discarded
+before any profile is written now sees them queued on profile 0.
 
 Outline and pins
 ----------------
@@ -49,7 +77,9 @@ Each domain can be reset alone:
 ================================ ==============================================================
 Event                            What the chip sees
 ================================ ==============================================================
-``rst_n`` low, ``hresetn`` high  Every queue, profile, counter and staged cell is dropped.
+``rst_n`` low, ``hresetn`` high  Every queue, counter and staged cell is dropped, every
+                                 circuit returns to profile 0 and the thresholds to their
+                                 reset values.
                                  After release the block clears its tables for 512 ``clk``
                                  cycles. Every valid and ready that it drives stays low
                                  then, except ``br_rsp_ready``, and AHB accesses end with
@@ -93,78 +123,124 @@ Inside is the period less the outside delay and the uncertainty (0.37 ns for
 ``clk``, 0.6 ns for ``hclk``). The port registers' clock arrives 4.03 ns after
 ``clk`` at the block's pin at ss (1.49 ns at ff), and 1.89 ns after ``hclk``
 (0.72 ns at ff). Port register skew is at most 0.186 ns on ``clk`` and
-0.006 ns on ``hclk``.
+0.006 ns on ``hclk``. These figures are the same in both releases.
 
 ``make views-check`` reads the timing models back and compares their port
 timing with these budgets. Setup and clock-to-output are the models' worst
 figures over their slew tables, and hold is judged against the 0.05 ns hold
 uncertainty. The models are written from the block's own tree, so their
-figures count from the block's clock pin. The table moves them to the port
-registers' mean clock arrival given above.
+figures count from the block's clock pin. There are two ways to move them to
+the port registers:
 
-.. list-table:: Model port timing against the budgets (worst port of each group, run 54)
+* by the port registers' mean clock arrival given above, which is how the
+  budgets are defined (the mean reading);
+* by the end of the model's clock tree path that is worse for each check,
+  the shortest path for input hold and output maximum delay and the longest
+  for input setup and output minimum delay, which is all that a chip that
+  knows only the models can do (the tree-end reading).
+
+The table gives the margin of the worst port of each group by both readings,
+for release 1.0 (run 57's views) and release 1.1 (run 60's views). Every
+figure of release 1.1 is 0 or more by both readings.
+
+.. list-table:: Model port timing margins against the budgets, mean reading / tree-end reading (ns)
    :header-rows: 1
 
    * - Ports and check
-     - ss: port, model, budget, margin (ns)
-     - ff: port, model, budget, margin (ns)
+     - 1.0 at ss
+     - 1.1 at ss
+     - 1.0 at ff
+     - 1.1 at ff
    * - Hub inputs, setup
-     - ``ci_valid`` 5.991, 6.925, 0.934
-     - ``ci_valid`` 1.770, 6.925, 5.155
+     - 0.934 / 0.879
+     - 0.934 / 0.879
+     - 5.155 / 5.115
+     - 5.155 / 5.115
    * - Hub inputs, hold
-     - ``br_rsp_data[47]`` -0.356, -0.050, 0.306
-     - ``br_rsp_data[47]`` -0.085, -0.050, 0.035
+     - 0.306 / 0.206
+     - 0.586 / 0.486
+     - **0.035 / -0.001**
+     - 0.122 / 0.086
    * - Hub outputs, clock to output
-     - ``bw_addr[1]`` 2.611, 6.925, 4.314
-     - ``bw_addr[1]`` 0.895, 6.925, 6.030
+     - 4.314 / 4.214
+     - 4.314 / 4.214
+     - 6.030 / 5.995
+     - 6.030 / 5.995
    * - Hub outputs, minimum
-     - ``co_data[1]`` 0.745, 0.050, 0.695
-     - ``co_data[1]`` 0.257, 0.050, 0.207
+     - 0.695 / 0.650
+     - 0.695 / 0.650
+     - 0.207 / 0.171
+     - 0.207 / 0.171
    * - Scheduler inputs, setup
-     - ``sch_deq_valid`` 4.440, 5.725, 1.285
-     - ``sch_deq_valid`` 1.457, 5.725, 4.268
+     - 1.285 / 1.229
+     - 1.285 / 1.229
+     - 4.268 / 4.229
+     - 4.268 / 4.229
    * - Scheduler inputs, hold
-     - ``sch_deq_circuit[2]`` -0.911, -0.050, 0.861
-     - ``sch_deq_circuit[2]`` -0.289, -0.050, 0.239
+     - 0.861 / 0.761
+     - 0.861 / 0.761
+     - 0.239 / 0.203
+     - 0.239 / 0.203
    * - Scheduler outputs, clock to output
-     - ``sch_enq_eof`` 3.158, 5.725, 2.567
-     - ``sch_enq_eof`` 1.066, 5.725, 4.659
+     - 2.567 / 2.467
+     - 2.567 / 2.467
+     - 4.659 / 4.624
+     - 4.659 / 4.624
    * - Scheduler outputs, minimum
-     - ``sch_res_valid`` 0.905, 0.050, 0.855
-     - ``sch_res_valid`` 0.280, 0.050, 0.230
+     - 0.855 / 0.810
+     - 0.855 / 0.810
+     - 0.230 / 0.193
+     - 0.230 / 0.193
    * - AHB inputs, setup
-     - ``htrans[1]`` 4.317, 10.400, 6.083
-     - ``hsize[0]`` 1.295, 10.400, 9.105
+     - 6.083 / 6.116
+     - 6.083 / 6.116
+     - 9.105 / 9.124
+     - 9.105 / 9.124
    * - AHB inputs, hold
-     - ``hresetn`` -0.461, -0.050, 0.411
-     - ``haddr[6]`` -0.143, -0.050, 0.093
+     - 0.411 / 0.466
+     - 0.411 / 0.466
+     - 0.093 / 0.100
+     - 0.093 / 0.100
    * - AHB outputs, clock to output
-     - ``hresp`` 1.548, 10.400, 8.852
-     - ``hresp`` 0.488, 10.400, 9.912
+     - 8.852 / 8.907
+     - 8.852 / 8.907
+     - 9.912 / 9.919
+     - 9.912 / 9.919
    * - AHB outputs, minimum
-     - ``hrdata[31]`` 0.838, 0.050, 0.788
-     - ``hrdata[31]`` 0.262, 0.050, 0.212
+     - 0.788 / 0.832
+     - 0.788 / 0.832
+     - 0.212 / 0.235
+     - 0.212 / 0.235
    * - Scan inputs in function, setup
-     - ``scan_in[5]`` 3.515, 6.925, 3.410
-     - ``scan_in[5]`` 1.280, 6.925, 5.645
+     - 3.410 / 3.354
+     - 3.410 / 3.354
+     - 5.645 / 5.605
+     - 5.645 / 5.605
    * - Scan inputs in function, hold
-     - ``scan_in[6]`` -0.666, -0.050, 0.616
-     - ``scan_in[6]`` -0.208, -0.050, 0.158
+     - 0.616 / 0.516
+     - 0.616 / 0.516
+     - 0.158 / 0.122
+     - 0.158 / 0.122
    * - Scan outputs in function, clock to output
-     - ``scan_out[0]`` 3.212, 6.925, 3.713
-     - ``scan_out[0]`` 1.129, 6.925, 5.796
+     - 3.713 / 3.613
+     - 3.713 / 3.613
+     - 5.796 / 5.760
+     - 5.796 / 5.760
    * - Scan outputs in function, minimum
-     - ``scan_out[6]`` 2.028, 0.050, 1.978
-     - ``scan_out[6]`` 0.655, 0.050, 0.605
+     - 1.978 / 1.934
+     - 1.978 / 1.934
+     - 0.605 / 0.569
+     - 0.605 / 0.569
 
-The thinnest margin is hub input hold at ff, 0.035 ns at ``br_rsp_data[47]``.
-A chip that moves the models' figures by the end of their clock tree path that
-is worse for each check, rather than by the mean arrival above, reads that
-margin as -0.001 ns. The sign-off command's own port timing meets it, with
-the block's hold slack at ff at +0.032 ns over all endpoints. The 18 AHB
-inputs that the block does not read have no arc in the models, and
-``scan_in[0]`` is timed against ``hclk``, because chain 0 starts with the
-``hclk`` flops.
+In release 1.0 the thinnest margin was hub input hold at ff on
+``br_rsp_data[47]``, whose register is clocked 0.146 ns after the mean
+arrival and had only a small buffer in front of it. Release 1.1 adds a delay
+cell there, which takes that port from -0.001 to +0.114 ns by the tree-end
+reading at ff (+0.550 ns at ss). The worst hub input is now
+``br_rsp_data[66]``. The block's hold slack at ff over all endpoints rose from
++0.032 to +0.093 ns. The 18 AHB inputs that the block does not read have no
+arc in the models, and ``scan_in[0]`` is timed against ``hclk``, because
+chain 0 starts with the ``hclk`` flops.
 
 Power
 -----
@@ -185,11 +261,81 @@ the met5 straps directly.
 The chip must join every met5 strap of both supplies. The block is signed off
 against the specification's 3% static drop per rail with its met5 straps held
 at the supply (ideal sources on all 33 shapes), taking 4 mW for each SRAM. Run
-54 measures 0.318% (5.73 mV) on ``VDD`` and 0.276% (4.97 mV) on ``VSS`` under
-those conditions. Fed from the west and east ends of its straps alone, the
-straps add up to about 6 mV more. The block therefore takes at most about
-0.65% of a chip's 3% per rail, and leaves the rest to the chip's grid, if the
-chip joins every strap at both ends.
+60 measures 0.318% (5.72 mV) on ``VDD`` under those conditions, as run 54
+did, and run 54 measures 0.276% (4.97 mV) on ``VSS``. ``make em`` solves the
+grid again at 1.95 V and 100 C with the workload's activity and 4 mW more for
+each SRAM (99.0 mW), once with the straps held and once fed only at their west
+and east ends. Fed at the ends, the worst drop is 16.5 mV on ``VDD`` (0.85% of
+1.95 V) against 6.5 mV with the straps held. The block therefore takes at most
+about 0.85% of a chip's 3% per rail, and leaves the rest to the chip's grid,
+if the chip joins every strap at both ends.
+
+Electromigration
+~~~~~~~~~~~~~~~~
+
+Electromigration of the supply grid and of the signal wires was analyzed on
+release 1.1's layout with ``make eco-em`` (``make em`` for release 1.0, which
+gives the same figures to within 1%), against the current limits of the
+technology LEF, which are stated at 90 C. Every figure is within its limit.
+
+.. list-table:: Worst currents against the limits (run 60's layout, ``make eco-em``)
+   :header-rows: 1
+
+   * - Item
+     - Current
+     - Density
+     - Limit
+     - Used
+   * - met1 rail, worst segment, fed at the ends
+     - 0.101 mA
+     - 0.210 mA/um
+     - 2.8 mA/um
+     - 7.5%
+   * - met1 rail in the longest span between straps (763 um)
+     - 0.096 mA
+     - 0.199 mA/um
+     - 2.8 mA/um
+     - 7.1%
+   * - Single-cut via from a rail towards the straps
+     - 0.132 mA
+     - 0.132 mA a cut
+     - 0.29 mA a cut
+     - 45.6%
+   * - met4 strap, fed at the ends
+     - 1.16 mA
+     - 0.724 mA/um
+     - 6.8 mA/um
+     - 10.6%
+   * - met5 strap, fed at the ends
+     - 5.25 mA
+     - 1.64 mA/um
+     - 10.17 mA/um
+     - 16.1%
+   * - SRAM ring on met4, fed at the ends
+     - 6.55 mA
+     - 3.76 mA/um
+     - 6.8 mA/um
+     - 55.3%
+   * - via4 onto an SRAM ring, fed at the ends
+     - 4.70 mA
+     - 2.35 mA a cut
+     - 2.49 mA a cut
+     - 94.4%
+   * - Signal net, RMS bound, ``clknet_7_5_0_clk``
+     - 0.620 mA
+     -
+     - 0.854 mA
+     - 72.6%
+
+The worst met1 rail segment lies on ``VSS`` at y = 32.64 um beside the strap
+at x = 1,198 um. The signal bound takes each net's whole charge through every
+segment, as a triangular pulse as long as its driver's fastest slew, at a
+transition every half period, against the lowest limit of a default-width
+wire. These were not analyzed: derating from 90 C to 100 C, which the kit does
+not give (the grid's tightest margin is the single-cut via at 2.2 times its
+current), the SRAMs' own rings and grid, which the solver ties to their
+sides (so the via4 figure at the ring is overstated), vias on signal nets and
+peak currents, for which the LEF gives no limit, and glitches.
 
 Test
 ----
@@ -199,7 +345,8 @@ Item              Value
 ================= ==========================================================
 Scan ports        ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``,
                   ``test_mode``, on the north edge
-Chains            8: two of 875 flops and six of 874
+Chains            8: two of 875 flops and six of 874, the same in both
+                  releases
 Chain 0           Starts with the ``hclk`` flops and passes to ``clk`` flops
                   through the lockup latch ``scan_lockup_0``
 Shift             20 MHz or slower, both clocks from the same tester edge,
@@ -216,7 +363,7 @@ The SRAM macros have a typical timing view only (tt, 1.80 V, 25 C), which
 stands in at both sign-off corners. These figures are therefore estimates:
 every path that starts or ends at an SRAM, the checks at the SRAM inputs,
 the block's power (82.9 mW on the sustained workload, of which the SRAMs'
-views give 62.5 mW) and its IR drop. The SRAM views' timing tables end at an
+views give 62.5 mW), its IR drop and the electromigration figures. The SRAM views' timing tables end at an
 input slew of 0.04 ns, which no pin of the block reaches at the slow corner,
 so the checks at the SRAM inputs are extrapolated from those tables (see
 *Cell queue manager plan*, section Sizes and margins).
@@ -224,17 +371,21 @@ so the checks at the SRAM inputs are extrapolated from those tables (see
 Open at release
 ---------------
 
-``signoff/pending`` lists what is open. At release it holds one row of the
-project's own: global routing of run 54 ends with one gcell edge one track
+``signoff/pending`` lists what is open. At release 1.1 it holds one row of
+the project's own: global routing of run 54 ends with one gcell edge one track
 over the adjusted capacity, at the middle frame table's north-west corner.
-Detailed routing converges with no violation, and sign-off passes.
+Release 1.1 keeps those wires, and its incremental route added no overflow.
+Detailed routing converges with no violation, and sign-off passes for both
+releases.
 
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/views`` from the final layout and
-the parasitics that the sign-off command extracts, so it runs after
-``make signoff``. It then reads every view back (``make views-check``).
+``make views`` writes release 1.1's views into ``build/views`` from the ECO
+layout and the parasitics that the sign-off command extracts from it, so it
+runs after ``make signoff``. It then reads every view back
+(``make views-check``). ``make views-1.0`` writes release 1.0's views into
+``build/views_1.0`` in the same way.
 
 ========================== ==================================================
 File                       Contents

@@ -859,8 +859,13 @@ The script takes out the fillers and the metal fill and holds every other cell
 where it stands. It places the new and swapped cells with the detailed placer,
 takes the wires off every net whose pins changed or moved, routes those nets
 again with incremental global routing and the detailed router, repairs any
-antenna violation, and lays fillers and metal fill again. It times the start
-and the result on extracted wires (``build/eco/reports``).
+antenna violation, and lays fillers and metal fill again. It times the start,
+the routed edit and the result on extracted wires (``build/eco/reports``).
+Where the routed edit misses setup or hold, timing repair runs on the
+extracted wires with the unchanged cells held, and the nets of the cells that
+it adds or resizes are routed again. ECO 1 misses nothing, so its layout has
+no repair; the path was run once with a setup target of 0.62 ns, above the
+block's slack, to see it work (9 cells, 23 nets).
 
 The ``[frozen]`` table of the ECO's configuration starts from 1.0's final DEF
 and keeps the ports, pin shapes, pin order, outline, clock tree and start
@@ -885,6 +890,11 @@ Figure                    Maximum Derivation
                                   the delayed port), and up to twice that again for
                                   neighbours that the router moves
 ========================= ======= ====================================================
+
+Run 60 signed the ECO off with 6 cells added, none removed, 4 resized, 1 moved
+and 46 nets rerouted. Setup at ss stayed at +0.580 ns, hold at ff rose from
++0.032 to +0.093 ns, and the smallest port budget margin of the models became
++0.086 ns from the tree's end (``runs/58_eco1.rst``).
 
 Size by unit
 ------------

@@ -56,7 +56,9 @@ $(ECO_SYNTH)/synth.v: $(ECO_STAMPS)/synth
 
 # ECO stage on the final layout of release 1.0
 # Input ports whose hold slack at the fast corner is under this margin get a
-# delay cell before their register; the margin is derived in the plan.
+# delay cell before their register; the margin is derived in the plan. Timing
+# repair after the edit aims at ECO_SETUP_MARGIN, and acts only where the edit
+# left less.
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(ECO) \
@@ -66,8 +68,9 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OBJECTS_DIR=$(CURDIR)/$(ECO)/objects \
 	$(ORFS_TOOLS)
 
-ECO_SETTINGS := ECO_START_DB=$(CURDIR)/$(RESULTS)/6_final.odb ECO_NETLIST=$(CURDIR)/$(ECO_SYNTH)/synth.v \
-	ECO_PORT_HOLD_MARGIN=0.1 ECO_PORT_DELAY_CELL=sky130_fd_sc_hd__dlygate4sd1_1
+ECO_SETUP_MARGIN ?= 0
+ECO_SETTINGS = ECO_START_DB=$(CURDIR)/$(RESULTS)/6_final.odb ECO_NETLIST=$(CURDIR)/$(ECO_SYNTH)/synth.v \
+	ECO_PORT_HOLD_MARGIN=0.1 ECO_PORT_DELAY_CELL=sky130_fd_sc_hd__dlygate4sd1_1 ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 
 eco: $(ECO_RESULTS)/final.gds
 

@@ -27,6 +27,9 @@ set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 
+# Bar the cells that repair may not use, the tree's cells among them
+set_dont_use [concat $::env(DONT_USE_CELLS) $::env(CLOCK_TREE_CELLS)]
+
 # Time the start on extracted wires
 proc extract_and_report {stage} {
   global results reports
@@ -296,6 +299,66 @@ if {[check_antennas -report_file $reports/eco_antennas.rpt]} {
   if {[check_antennas -report_file $reports/eco_antennas.rpt]} {
     fail "antenna violations remain after repair"
   }
+}
+
+# Repair timing that the edit broke
+# The edit stands beside its loads and should cost no slack, so this acts only
+# where an end now misses: cells that the repair adds or resizes are placed
+# with the others held, and their nets are routed again.
+extract_and_report routed
+set setup_margin $::env(ECO_SETUP_MARGIN)
+if {[sta::worst_slack -max] < $setup_margin || [sta::worst_slack -min] < 0} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  unset_dont_use $::env(HOLD_FIX_CELLS)
+  repair_timing -setup_margin $setup_margin -hold_margin 0 -skip_cell_moves
+  set_dont_use $::env(HOLD_FIX_CELLS)
+  set repaired {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend repaired $inst
+      note "repair: [$inst getName] ([[$inst getMaster] getName])"
+    }
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $repaired $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set repaired_nets [dict create]
+  foreach inst $repaired {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set repaired_nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $repaired_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  note "repair: [llength $repaired] cells, [dict size $repaired_nets] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+  if {[check_antennas -report_file $reports/eco_antennas.rpt]} {
+    fail "antenna violations after the timing repair"
+  }
+} else {
+  note "timing met after the edit; no repair"
 }
 
 # Fill the rows and the metal layers, and connect the supplies

@@ -98,26 +98,26 @@ Before and after
 Release 1.0's figures are run 57's. The ECO's targets were set in the plan
 before run 58.
 
-=================================================== =============== ===============
-Figure                                              Release 1.0     ECO 1, run 60
-=================================================== =============== ===============
-Setup slack, ``func``, ss                           +0.580 ns       +0.580 ns
-Hold slack, ``func``, ff                            +0.032 ns       +0.093 ns
-Setup and hold slack, ``shift``, ss                 +3.425, +0.346  +3.424, +0.437
-Hub input hold at ff, mean arrival and tree end     +0.035, -0.001  +0.122, +0.086
-``br_rsp_data[47]`` hold at ff, tree end            -0.001 ns       +0.114 ns
-Smallest port budget margin, either reading         -0.001 ns       +0.086 ns
-Static IR drop, worst rail                          0.318%          0.318%
-Power, sustained workload                           82.9 mW         82.9 mW
-Placed cells, the sign-off command's count         43,556          43,562
-Cells added, target at most 60                                      6
-Cells removed, at most 60                                           0
-Cells resized, at most 8                                            4
-Cells moved, at most 8                                              1
-Nets rerouted, at most 150                                          46
-Router violations, antenna violations               0, 0            0, 0
-Overflow after global routing                       1 track         no new marker
-=================================================== =============== ===============
+=============================================== ================= =================
+Figure                                          Release 1.0       ECO 1, run 60
+=============================================== ================= =================
+Setup slack, ``func``, ss                       +0.580 ns         +0.580 ns
+Hold slack, ``func``, ff                        +0.032 ns         +0.093 ns
+Setup and hold slack, ``shift``, ss             +3.425, +0.346 ns +3.424, +0.437 ns
+Hub input hold at ff, mean arrival and tree end +0.035, -0.001 ns +0.122, +0.086 ns
+``br_rsp_data[47]`` hold at ff, tree end        -0.001 ns         +0.114 ns
+Smallest port budget margin, either reading     -0.001 ns         +0.086 ns
+Static IR drop, worst rail                      0.318%            0.318%
+Power, sustained workload                       82.9 mW           82.9 mW
+Placed cells, the sign-off command's count      43,556            43,562
+Cells added, target at most 60                                    6
+Cells removed, at most 60                                         0
+Cells resized, at most 8                                          4
+Cells moved, at most 8                                            1
+Nets rerouted, at most 150                                        46
+Router violations, antenna violations           0, 0              0, 0
+Overflow after global routing                   1 track           no new marker
+=============================================== ================= =================
 
 Left unchecked
 --------------

@@ -212,13 +212,13 @@ marked s. Added, resized and moved cells and rerouted nets are the sign-off
 command's ``[frozen]`` figures, and overflow is what the incremental global
 route added (its log says GRT-1279 when it stored no congestion marker).
 
-===== ========================================================== ======================== ========== ========= ======================== ======== ========= ====
-Run   Change                                                     Stage reached            WNS (ns)   Hold (ns) Added, resized, moved    Rerouted Overflow  DRC
-===== ========================================================== ======================== ========== ========= ======================== ======== ========= ====
-58    set flops, revision gates at the read register, port delay ECO stage                0.558      0.109                                      none      0
-59    58, revision decode beside the access registers            sign-off, failed (slew)  0.580 s    0.093 s   6, 4, 1                  48       none      0
-60    59, decode from OR gates                                   sign-off, passed, views  0.580 s    0.093 s   6, 4, 1                  46       none      0
-===== ========================================================== ======================== ========== ========= ======================== ======== ========= ====
+=== ========================================================== ======================= ======== ========= ===================== ======== ======== ===
+Run Change                                                     Stage reached           WNS (ns) Hold (ns) Added, resized, moved Rerouted Overflow DRC
+=== ========================================================== ======================= ======== ========= ===================== ======== ======== ===
+58  set flops, revision gates at the read register, port delay ECO stage               0.558    0.109                                    none     0
+59  58, revision decode beside the access registers            sign-off, failed (slew) 0.580 s  0.093 s   6, 4, 1               48       none     0
+60  59, decode from OR gates                                   sign-off, passed, views 0.580 s  0.093 s   6, 4, 1               46       none     0
+=== ========================================================== ======================= ======== ========= ===================== ======== ======== ===
 
 
 The records below give the cause and fix of each run that decided something.
