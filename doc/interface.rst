@@ -753,7 +753,8 @@ OKAY is carried out whole. The hub must expect a cell whose beats it did not
 all receive on ``bw_`` to be written again later.
 
 An AHB reset (``hresetn`` low) alone resets only the AHB slave and its side of
-the crossing. Queueing goes on. An access that was crossing when ``hresetn``
+the crossing. Queueing goes on, and the thresholds, counters and command
+registers keep their values. An access that was crossing when ``hresetn``
 fell is either carried out whole in the core domain or not at all, and its
 answer is dropped. The slave takes a transfer in the first ``hclk`` cycle after
 ``hresetn`` rises.
