@@ -812,8 +812,9 @@ Set-type flops add no logic and keep each bit the same register, with the same
 polarity, in the same place on its scan chain. Inverted storage would put an
 inverter on each bit's data and output and invert its scan data, and a mux on
 the reset would put logic on the reset net. The cost is width: an
-``sdfstp`` is 0.92 um wider than the ``sdfrtp`` of the same drive, so each
-moves to the nearest free sites. The chain order and the eight chain lengths
+``sdfstp`` is 0.92 um wider than the ``sdfrtp`` of the same drive. Three of the
+four found that room free beside them, and one moved to the nearest free
+sites. The chain order and the eight chain lengths
 do not change, and the equivalence checks compare each bit with its new reset
 value.
 
@@ -827,9 +828,10 @@ loads its word when ``access`` is high and ``access_write`` low, so its new
 data input is the old one ORed with that load condition at address 0. Five
 gates build it. Two ``or4`` and an ``or3`` find a set address bit or a write,
 and an ``or4b`` of drive 2 adds ``access`` low, which gives the inverse of the
-load condition at address 0 and drives it 150 um to the read register. These four stand beside the access registers, whose
-nets also carry the register block's write decode on the block's longest
-paths, so that those nets gain only a short stub. A ``nand2b`` beside the read
+load condition at address 0 and drives it 150 um to the read register. These
+four stand beside the access registers, whose nets also carry the register
+block's write decode on the block's longest paths, so that those nets gain
+only a short stub. A ``nand2b`` beside the read
 register joins the old data. The first try placed the gates at the read
 register, 130 um from the access registers, and the longer
 ``access_address[1]`` net cost the worst setup path 0.41 ns. A ``nor4``
@@ -841,16 +843,16 @@ Hub input hold
 Release 1.0's models meet hub input hold at ff (``br_rsp_data[47]``) by
 0.035 ns from the port registers' mean clock arrival, and miss by 0.001 ns
 from the early end of the clock tree. The cause is one port path. Its register
-is clocked 0.146 ns after the mean arrival that the port delays count from, and
-hold repair gave it only a ``buf_1``, which met the flow's 0.1 ns margin on
-estimated wires and kept 0.032 ns once extracted. It is the block's worst hold
-path at sign-off. The next input reads 0.086 ns from the tree's end.
+is clocked 0.146 ns after the mean arrival that the port delays count from.
+Hold repair, which aims at the flow's 0.1 ns margin on estimated wires, gave
+it only a ``buf_1``, and it kept 0.032 ns once extracted. It is the block's
+worst hold path at sign-off. The next input reads 0.086 ns from the tree's end.
 
 The ECO script times the start on extracted wires and gives every input whose
 hold slack at the fast corner is under 0.1 ns, the flow's own hold margin, a
 ``dlygate4sd1`` before its register. That covers the 0.036 ns between the two
 readings with 0.064 ns to spare. On 1.0 only ``br_rsp_data[47]`` is under the
-margin, and its setup margin at ss is several nanoseconds.
+margin. Its setup slack at ss is 4.94 ns with the delay cell in run 60.
 
 Place and route
 ~~~~~~~~~~~~~~~
