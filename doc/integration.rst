@@ -139,9 +139,11 @@ the port registers:
   for input setup and output minimum delay, which is all that a chip that
   knows only the models can do (the tree-end reading).
 
-The table gives the margin of the worst port of each group by both readings,
-for release 1.0 (run 57's views) and release 1.1 (run 60's views). Every
-figure of release 1.1 is 0 or more by both readings.
+``make views-check`` fails where either reading is below 0. The table gives
+the margin of the worst port of each group by both readings, for release 1.0
+(run 57's views) and release 1.1 (run 60's views). Every figure of release 1.1
+is 0 or more by both readings, while release 1.0's views fail the check at
+hub input hold at ff by the tree-end reading.
 
 .. list-table:: Model port timing margins against the budgets, mean reading / tree-end reading (ns)
    :header-rows: 1

@@ -258,7 +258,8 @@ view-check-spef-%:
 	CHECK_SPEF=$(call view_file,$(TOP)_$*.spef) CHECK_SDC=$(call view_file,$(TOP).sdc) CHECK_TOP=$(TOP) \
 	$(STA) -no_init -no_splash -exit flow/view_check_spef.tcl
 
-# Compare the models' port timing with the port budgets
+# Compare the models' port timing with the port budgets, by the mean clock
+# arrival at the port registers and by the end of the models' clock tree
 view-check-budgets:
 	$(PYTHON) scripts/liberty_ports.py --sdc $(call view_file,$(TOP).sdc) --arrivals $(SIGNOFF_OUT)/report.json \
 		$(call view_file,$(TOP)_$(SLOW_CORNER).lib) $(call view_file,$(TOP)_$(FAST_CORNER).lib)

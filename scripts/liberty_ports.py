@@ -216,6 +216,7 @@ def main():
 
     misses = 0
     smallest = None
+    smallest_tree = None
     unread = []
     header = (f"{'Ports':<10} {'Corner':<14} {'Check':<17} {'Bits':>4} {'Clock':<5} {'Worst port':<18} {'Model':>7} {'Budget':>7} "
               f"{'Margin':>7} {'Tree end':>8}")
@@ -243,10 +244,14 @@ def main():
             continue
         print(header)
         for group, label, count, clock, bit, value, limit, margin, tree_margin in rows:
-            miss = "  MISS" if margin < 0 else ""
-            misses += margin < 0
+            # A budget must hold by both readings: the mean arrival that
+            # defines it, and the tree's end that a chip reads from the model
+            miss = "  MISS" if margin < 0 else "  MISS at the tree's end" if tree_margin < 0 else ""
+            misses += margin < 0 or tree_margin < 0
             if smallest is None or margin < smallest[0]:
                 smallest = (margin, f"{group} {label} at {corner}")
+            if smallest_tree is None or tree_margin < smallest_tree[0]:
+                smallest_tree = (tree_margin, f"{group} {label} at {corner}")
             print(f"{group:<10} {corner:<14} {label:<17} {count:>4} {clock:<5} {bit:<18} {value:>7.3f} {limit:>7.3f} "
                   f"{margin:>7.3f} {tree_margin:>8.3f}{miss}")
         print(f"liberty_ports: {len(untimed)} ports with delays but no arc in the model: {' '.join(untimed[:20])}")
@@ -254,7 +259,8 @@ def main():
 
     if unread or misses:
         fail(f"{misses} budgets missed" + (f", unread: {' '.join(unread)}" if unread else ""))
-    print(f"liberty_ports: PASS: smallest margin {smallest[0]:.3f} ns, {smallest[1]}")
+    print(f"liberty_ports: PASS: smallest margin {smallest[0]:.3f} ns, {smallest[1]}; "
+          f"at the tree's end {smallest_tree[0]:.3f} ns, {smallest_tree[1]}")
 
 
 if __name__ == "__main__":
