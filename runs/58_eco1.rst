@@ -124,7 +124,8 @@ Left unchecked
 
 The kit's DRC deck does not check density, and the SRAMs are black boxes in
 DRC and LVS, as in release 1.0. The discard counter's saturation mutant
-survives the sign-off command's mutant check on the patched copy too; the
-patched copy's counter bench (``make eco-counters``) passes, but was not run
-against that mutant here. The figures through the SRAMs, power and IR drop are
+survives the sign-off command's mutant check on the patched copy too. The
+patched copy's counter bench (``make eco-counters``) passes, and fails with 48
+errors on a scratch copy of the patched RTL with that mutant
+(``&start_base[p]`` held at 0 in ``cqm_regs.sv``, line 475 of the copy). The figures through the SRAMs, power and IR drop are
 estimates, since the SRAMs have a typical view only.
