@@ -205,8 +205,9 @@ Run   Change                                                     Stage reached  
 57    ``b1f5a65`` (release 1.0) from a clean checkout, run 54    sign-off, passed, views  0.580 s    0          0.032 s   1         0
 ===== ========================================================== ======================== ========== ========== ========= ========= ====
 
-Runs 58 to 60 are ECO 1 on release 1.0's final database, each an ECO stage on
-the layout of run 57, which ``make`` rebuilt byte for byte. WNS and hold are
+Runs 58 to 61 are ECO 1 on release 1.0's final database, each an ECO stage on
+the layout of run 57, which ``make`` rebuilt byte for byte; run 61 rebuilt
+both releases from a clean checkout. WNS and hold are
 the stage's own figures on OpenRCX extraction, or the sign-off command's where
 marked s. Added, resized and moved cells and rerouted nets are the sign-off
 command's ``[frozen]`` figures, and overflow is what the incremental global
@@ -218,6 +219,7 @@ Run Change                                                     Stage reached    
 58  set flops, revision gates at the read register, port delay ECO stage               0.558    0.109                                    none     0
 59  58, revision decode beside the access registers            sign-off, failed (slew) 0.580 s  0.093 s   6, 4, 1               48       none     0
 60  59, decode from OR gates                                   sign-off, passed, views 0.580 s  0.093 s   6, 4, 1               46       none     0
+61  ``bea46e3`` (release 1.1) from a clean checkout, run 60    sign-off, passed, views 0.580 s  0.093 s   6, 4, 1               46       none     0
 === ========================================================== ======================= ======== ========= ===================== ======== ======== ===
 
 
@@ -245,3 +247,5 @@ The records below give the cause and fix of each run that decided something.
   views read back (run 57).
 - ``58_eco1.rst``: ECO 1 on release 1.0's layout, from the first stage to
   its sign-off (runs 58 to 60).
+- ``61_release.rst``: release 1.1 rebuilt from a clean checkout with release
+  1.0, and both releases' views read back (run 61).
