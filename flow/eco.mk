@@ -34,10 +34,13 @@ ECO_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(EC
 eco-counters: $(ECO_SRC)/design.json
 	$(MAKE) --no-print-directory counters RTL="$(ECO_RTL)" COUNTER_TB=$(ECO_SRC)/tb/cqm_counter_tb.sv COUNTER_BENCH=$(ECO)/counter_bench
 
-# Checks of the sign-off command on the patched copy, as CI runs them for 1.0
+# Lock, design and bench checks of the sign-off command on the patched copy,
+# for CI; coverage and mutants of the copy run in make signoff
+ECO_CI_CHECKS := lock,design,bench
+
 eco-bench: $(ECO_SRC)/design.json
-	$(call progress,eco sign-off: $(CI_SIGNOFF_CHECKS))
-	$(ECO_SIGNOFF) --only $(CI_SIGNOFF_CHECKS) --out $(ECO)/bench
+	$(call progress,eco sign-off: $(ECO_CI_CHECKS))
+	$(ECO_SIGNOFF) --only $(ECO_CI_CHECKS) --out $(ECO)/bench
 
 # Synthesis of the patched copy, the reference netlist for equivalence
 eco-synth: $(ECO_SYNTH)/synth.v
