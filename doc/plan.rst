@@ -816,7 +816,9 @@ the reset would put logic on the reset net. The cost is width: an
 four found that room free beside them, and one moved to the nearest free
 sites. The chain order and the eight chain lengths
 do not change, and the equivalence checks compare each bit with its new reset
-value.
+value. The thresholds feed the enqueue decision, but their paths keep their
+slack: the worst setup path at sign-off is the same before and after, at
++0.580 ns (run 60).
 
 Revision field
 ~~~~~~~~~~~~~~
