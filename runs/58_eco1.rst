@@ -9,6 +9,14 @@ byte for byte as run 57's (the same ``6_final.def``). The stage's own timing
 comes from OpenRCX extraction in the stage (``build/eco/reports``), and the
 sign-off figures from the sign-off command with ``signoff/cqm_eco1.toml``.
 
+Two tries of the stage before run 58 stopped in the script and wrote no
+layout. The first found no register for ``u_freelist.free_count[11]``,
+since the database keeps register names with their brackets escaped, so the
+script now indexes the registers by their names without escapes. The second
+stopped when the flop swap disconnected the core reset net, which the flow
+holds dont-touch (``ODB-0372``), so the script now releases that net for the
+swap alone.
+
 Run 58: the revision gates at the read register
 -----------------------------------------------
 
@@ -91,6 +99,25 @@ The chains are 875, 875 and six of 874 flops, as in release 1.0, and the four
 swapped flops keep their places in them. ``make views RUN=60`` passed all
 eight read-back parts, with the smallest margin 0.093 ns (AHB input hold at
 ff). ``make eco-em`` passed (see *Integration notes*, section Power).
+
+Runs 62 and 63: the timing repair path
+--------------------------------------
+
+The stage repairs timing only where the routed edit leaves a miss, which ECO 1
+does not. To see that path work, the stage was run twice more in scratch build
+folders, after run 60 and before run 61, with a setup target of 0.62 ns, above
+the block's slack. Run 62 repaired with clock inverters and drive-16 cells
+outside the tree, which the cell list forbids, because the stage had not
+barred the platform's dont-use and tree cells::
+
+    eco: repair: rebuffer3927 (sky130_fd_sc_hd__clkinv_8)
+    eco: repair: rebuffer26682 (sky130_fd_sc_hd__inv_16)
+    eco: repair: 11 cells, 21 nets routed again
+
+The stage now bars them before any edit. Run 63 repaired with allowed cells
+(9 cells, 23 nets routed again) and reached +0.659 ns. With the target at 0,
+as committed, the stage rebuilt run 60's layout byte for byte. Neither run was
+signed off.
 
 Before and after
 ----------------

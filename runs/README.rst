@@ -207,20 +207,24 @@ Run   Change                                                     Stage reached  
 
 Runs 58 to 61 are ECO 1 on release 1.0's final database, each an ECO stage on
 the layout of run 57, which ``make`` rebuilt byte for byte; run 61 rebuilt
-both releases from a clean checkout. WNS and hold are
+both releases from a clean checkout. Runs 62 and 63 tried the stage's timing
+repair path in scratch folders before run 61. Two tries of the stage before
+run 58 stopped on script errors and made no layout; the record gives them. WNS and hold are
 the stage's own figures on OpenRCX extraction, or the sign-off command's where
 marked s. Added, resized and moved cells and rerouted nets are the sign-off
 command's ``[frozen]`` figures, and overflow is what the incremental global
 route added (its log says GRT-1279 when it stored no congestion marker).
 
-=== ========================================================== ======================= ======== ========= ===================== ======== ======== ===
-Run Change                                                     Stage reached           WNS (ns) Hold (ns) Added, resized, moved Rerouted Overflow DRC
-=== ========================================================== ======================= ======== ========= ===================== ======== ======== ===
-58  set flops, revision gates at the read register, port delay ECO stage               0.558    0.109                                    none     0
-59  58, revision decode beside the access registers            sign-off, failed (slew) 0.580 s  0.093 s   6, 4, 1               48       none     0
-60  59, decode from OR gates                                   sign-off, passed, views 0.580 s  0.093 s   6, 4, 1               46       none     0
-61  ``bea46e3`` (release 1.1) from a clean checkout, run 60    sign-off, passed, views 0.580 s  0.093 s   6, 4, 1               46       none     0
-=== ========================================================== ======================= ======== ========= ===================== ======== ======== ===
+=== =========================================================== ========================= ======== ========= ===================== ======== ======== ===
+Run Change                                                      Stage reached             WNS (ns) Hold (ns) Added, resized, moved Rerouted Overflow DRC
+=== =========================================================== ========================= ======== ========= ===================== ======== ======== ===
+58  set flops, revision gates at the read register, port delay  ECO stage                 0.558    0.109                                    none     0
+59  58, revision decode beside the access registers             sign-off, failed (slew)   0.580 s  0.093 s   6, 4, 1               48       none     0
+60  59, decode from OR gates                                    sign-off, passed, views   0.580 s  0.093 s   6, 4, 1               46       none     0
+61  ``bea46e3`` (release 1.1) from a clean checkout, run 60     sign-off, passed, views   0.580 s  0.093 s   6, 4, 1               46       none     0
+62  60 with a setup target of 0.62 ns, no dont-use cells barred ECO stage, failed (cells) 0.669    0.109                                    none     0
+63  62 with the dont-use and tree cells barred                  ECO stage                 0.659    0.109                                    none     0
+=== =========================================================== ========================= ======== ========= ===================== ======== ======== ===
 
 
 The records below give the cause and fix of each run that decided something.
@@ -246,6 +250,7 @@ The records below give the cause and fix of each run that decided something.
 - ``57_release.rst``: release 1.0 rebuilt from a clean checkout, and its
   views read back (run 57).
 - ``58_eco1.rst``: ECO 1 on release 1.0's layout, from the first stage to
-  its sign-off (runs 58 to 60).
+  its sign-off, and the stage's timing repair path (runs 58 to 60, 62 and
+  63).
 - ``61_release.rst``: release 1.1 rebuilt from a clean checkout with release
   1.0, and both releases' views read back (run 61).
