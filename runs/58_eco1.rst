@@ -54,7 +54,7 @@ was +0.580 ns and hold +0.093 ns at sign-off.
 Run 60: ECO 1 signed off
 ------------------------
 
-Run 60 is ``make eco-signoff SIGNOFF_ARGS=--record`` on the rebuilt 1.0
+Run 60 is ``make eco-signoff SIGNOFF_ARGS=--record``, at commit ``419bf5f``, on the rebuilt 1.0
 layout, then ``make views RUN=60`` and ``make eco-em``. The stage changed::
 
     swapped u_regs.g_profile\[0\].early_value\[4\]$_DFFE_PN0P_: sky130_fd_sc_hd__sdfrtp_1 to sky130_fd_sc_hd__sdfstp_1
