@@ -22,7 +22,9 @@ RESULTS := $(FLOW)/results
 REPORTS := $(FLOW)/reports
 LOGS := $(FLOW)/logs
 STAMPS := $(FLOW)/stamps
-SIGNOFF := signoff run signoff/$(TOP).toml -j $(THREADS)
+# Sign-off configuration of the 90 MHz speed grade, release 2.0
+SIGNOFF_NAME := $(TOP)_90mhz
+SIGNOFF := signoff run signoff/$(SIGNOFF_NAME).toml -j $(THREADS)
 
 # Checks of the sign-off command that CI runs before the flow; coverage
 # joined at RTL freeze
@@ -193,8 +195,6 @@ ci:
 	$(call progress,ci: start)
 	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory counters
-	$(MAKE) --no-print-directory eco-bench
-	$(MAKE) --no-print-directory eco-counters
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory floorplan
 	$(MAKE) --no-print-directory place
@@ -335,6 +335,3 @@ include flow/signoff.mk
 
 # Setup slack by stage and wire estimates against extraction
 include flow/correlation.mk
-
-# ECO 1 on the routed database of release 1.0
-include flow/eco.mk

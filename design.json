@@ -15,7 +15,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 12.195, "target_ns": 12.195},
+    {"port": "clk", "period_ns": 11.111, "target_ns": 11.111},
     {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
@@ -27,7 +27,7 @@
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=discard", "+test=races", "+test=counterexamples",
-                 "+test=errors", "+test=registers", "+test=resets", "+test=clock_gates",
+                 "+test=errors", "+test=registers", "+test=resets", "+test=clock_gates", "+test=bringup",
                  "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
   },
   "spec": "doc/interface.rst",

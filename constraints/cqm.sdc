@@ -14,10 +14,13 @@ if {![info exists ::clock_tree_built]} {
 source /opt/signoff/sdc.tcl
 
 # Create the core clock
+# The functional period is the 90 MHz speed grade's; the bounds of the reset
+# and of the clock crossing below keep one functional period in every mode.
+set func_period 11.111
 if {$cqm_mode eq "shift"} {
     set core_period 50.0
 } else {
-    set core_period 12.195
+    set core_period $func_period
 }
 create_clock -name clk -period $core_period -waveform [list 0 [expr {$core_period / 2}]] [get_ports clk]
 set_clock_uncertainty -setup 0.37 [get_clocks clk]
@@ -135,7 +138,7 @@ set_output_delay {*}$ahb_outside -min 0.0 $ahb_outputs
 # rst_n is asserted asynchronously and released through the reset synchronizer
 # (directly in test mode). Its recovery paths keep a one-period bound, and hold
 # and removal are not timed since the release time is unrelated to clk.
-set_max_delay 12.195 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $func_period -ignore_clock_latency -from [get_ports rst_n]
 # Asynchronous input, as above.
 set_false_path -hold -from [get_ports rst_n]
 
@@ -144,9 +147,9 @@ if {$cqm_mode ne "shift"} {
     # clk and hclk are asynchronous outside shift. Every path between them ends at
     # a two-flop synchronizer or at registers that a synchronized handshake holds
     # still, so it is bounded by one core period instead of a clock relation.
-    set_max_delay 12.195 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+    set_max_delay $func_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
     # Crossing from the AHB side, bounded as above.
-    set_max_delay 12.195 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+    set_max_delay $func_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 }
 if {$cqm_mode eq "func"} {
     # Hold has no meaning between asynchronous clocks; the synchronizers take metastability.

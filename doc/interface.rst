@@ -66,7 +66,7 @@ Ports
    * - ``clk``
      - in
      - 1
-     - Core clock, 82 MHz
+     - Core clock, 90 MHz
    * - ``rst_n``
      - in
      - 1
@@ -497,8 +497,8 @@ Throughput
 
 With ``bw_ready``, ``br_req_ready`` and ``co_ready`` held high and read data
 returned within three cycles of each request, the block sustains one queued
-cell and one sent cell every seven cycles: 11.71 million cells a second each
-way at 82 MHz.
+cell and one sent cell every seven cycles: 12.86 million cells a second each
+way at 90 MHz.
 
 Registers
 ---------
@@ -527,7 +527,7 @@ ignores writes, with an OKAY response. Reserved bits read as 0.
      - RO
      - see fields
      - ``[7:0]`` number of profiles (24), ``[19:8]`` buffer cells (2048),
-       ``[31:20]`` revision (1)
+       ``[31:20]`` revision of the register map and function (1)
    * - 0x004
      - ``FREE_CELLS``
      - RO
@@ -626,6 +626,11 @@ them before it sends traffic.
 
    Release 1.0 reads 0 in ``INFO[31:20]`` and resets the thresholds of every
    profile to 0, so it discards every cell until software writes a profile.
+
+The revision field gives the register map and the function, and both speed
+grades of the block share them: release 1.1 at 82 MHz and release 2.0 at
+90 MHz both read revision 1. The block can't tell its grade, so the chip that
+holds it tells the grades apart.
 
 .. list-table:: ``CTX_QUEUE`` fields
    :header-rows: 1

@@ -5,7 +5,7 @@
 # Options that the caller adds to the sign-off command, such as --record or --release
 SIGNOFF_ARGS ?=
 
-SIGNOFF_OUT = $(BUILD)/signoff/$(TOP)
+SIGNOFF_OUT = $(BUILD)/signoff/$(SIGNOFF_NAME)
 SIGNOFF_LOGS = $(BUILD)/signoff/logs
 FINAL_CHECKS = $(BUILD)/final_check
 
@@ -20,10 +20,9 @@ SRAM_LIBS = $(wildcard $(PLATFORM)/macros/*_TT_1p8V_25C.lib)
 corner_libs = $(PLATFORM)/lib/sky130_fd_sc_hd__$1.lib $(SRAM_LIBS)
 
 # Build to the GDS, sign off, and run the project's own checks of the final
-# layout, first of release 1.0 and then of ECO 1 on it. Every part runs even
-# when an earlier one fails, and the summary gives one line for each.
-SIGNOFF_PARTS = signoff-build signoff-command final-check scan-shift-final reset-xcheck clock-tree sram-pin-slew \
-	$(ECO_SIGNOFF_PARTS)
+# layout. Every part runs even when an earlier one fails, and the summary gives
+# one line for each.
+SIGNOFF_PARTS = signoff-build signoff-command final-check scan-shift-final reset-xcheck clock-tree sram-pin-slew em
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/summary.txt; \
@@ -43,8 +42,8 @@ signoff-build:
 signoff-command:
 	$(call progress,sign-off command)
 	@mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff/$(TOP).log
-	@tail -n 1 $(BUILD)/signoff/$(TOP).log | grep -q '^SIGNOFF PASS'
+	$(SIGNOFF) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff/$(SIGNOFF_NAME).log
+	@tail -n 1 $(BUILD)/signoff/$(SIGNOFF_NAME).log | grep -q '^SIGNOFF PASS'
 
 # Floorplan, pin and scan targets of the final layout, and its chain list
 final-check:
@@ -99,17 +98,12 @@ VIEW_SOURCES = $(RESULTS)/final.gds $(RESULTS)/6_final.odb \
 # Number of the run that the views come from, such as make views RUN=48
 RUN ?=
 
-# Release whose views are written: make views writes release 1.1, the ECO 1
-# layout, and make views-1.0 writes release 1.0 into a folder of its own
-RELEASE ?= 1.0
+# Release whose views are written
+RELEASE ?= 2.0
 
-.PHONY: views-1.0 views-write
+.PHONY: views-write
 
-views:
-	$(MAKE) --no-print-directory views-write $(ECO_LAYOUT) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) RELEASE=1.1
-
-views-1.0:
-	$(MAKE) --no-print-directory views-write VIEWS=$(BUILD)/views_1.0 VIEWS_WORK=$(BUILD)/views_1.0_work RELEASE=1.0
+views: views-write
 
 # Write the timing model of corner $1 in a session of its own
 define view_model
@@ -274,6 +268,9 @@ view-check-budgets:
 EM_WORK ?= $(BUILD)/em
 EM_CORNER := ff_100C_1v95
 EM_SUPPLY := 1.95
+# Each SRAM's power, 4 mW at 82 MHz scaled with the access rate to 90 MHz, as
+# the sign-off limits take it for IR drop
+EM_SRAM_MW := 4.4
 
 .PHONY: em
 em:
@@ -284,7 +281,7 @@ em:
 	EM_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(EM_CORNER).lib $(SRAM_LIBS)" \
 	EM_SDC=constraints/func.sdc EM_SPEF=$(PARASITICS)/$(SLOW_CORNER).spef EM_ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl \
 	EM_RESISTANCE=$(PDK_ROOT)/sky130A/libs.tech/ngspice/r+c/res_typical__cap_typical.spice \
-	EM_SUPPLY=$(EM_SUPPLY) EM_SRAM_MW=4.0 EM_DIR=$(EM_WORK) \
+	EM_SUPPLY=$(EM_SUPPLY) EM_SRAM_MW=$(EM_SRAM_MW) EM_DIR=$(EM_WORK) \
 	$(OPENROAD) -no_init -threads $(THREADS) -exit flow/em.tcl 2>&1 | tee $(EM_WORK)/em.log | grep --line-buffered '^em:' \
 		|| { tail -n 20 $(EM_WORK)/em.log; exit 1; }
 	$(PYTHON) scripts/em_report.py --dir $(EM_WORK) --lef $(PLATFORM)/lef/sky130_fd_sc_hd.tlef --out $(EM_WORK)/report.txt

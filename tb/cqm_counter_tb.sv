@@ -255,7 +255,7 @@ module cqm_counter_tb;
             purged_expected[p] = purged_preset(p);
             occupancy_expected[p] = 0;
         end
-        reg_expect(REG_INFO, 32'(PROFILES) | (32'd2048 << 8), "INFO");
+        reg_expect(REG_INFO, 32'(PROFILES) | (32'd2048 << 8) | (32'd1 << 20), "INFO");
 
         // Give each profile its own circuit and a limit of LIMIT cells
         $display("counters: profile thresholds and circuits");

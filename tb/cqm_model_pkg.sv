@@ -7,6 +7,13 @@ package cqm_model_pkg;
   localparam int PROFILES = 24;
   localparam int unsigned COUNT_MAX = 32'hFFFF_FFFF;
   localparam int unsigned HEADER_ERRORS_MAX = 32'hFFFF;
+  localparam int unsigned REVISION = 1;
+  localparam int unsigned INFO_WORD = (REVISION << 20) | (CELLS << 8) | PROFILES;
+
+  // Bring-up thresholds of profile 0 at reset
+  localparam int unsigned RESET_EARLY = 48;
+  localparam int unsigned RESET_EARLY_CLP1 = 32;
+  localparam int unsigned RESET_LIMIT = 64;
 
   // Register offsets
   localparam int unsigned REG_INFO = 12'h000;
@@ -152,9 +159,9 @@ package cqm_model_pkg;
       last_frame_tail_known[c] = 0;
     end
     for (int p = 0; p < PROFILES; p++) begin
-      early[p] = 0;
-      early_clp1[p] = 0;
-      limit[p] = 0;
+      early[p] = p == 0 ? RESET_EARLY : 0;
+      early_clp1[p] = p == 0 ? RESET_EARLY_CLP1 : 0;
+      limit[p] = p == 0 ? RESET_LIMIT : 0;
       occupancy[p] = 0;
       start_discards[p] = 0;
       mid_discards[p] = 0;
@@ -526,7 +533,7 @@ package cqm_model_pkg;
       return;
     end
     case (address)
-      REG_INFO: value = PROFILES | (CELLS << 8);
+      REG_INFO: value = INFO_WORD;
       REG_FREE_CELLS: value = free_count;
       REG_IRQ_STATUS: value = irq_status;
       REG_IRQ_ENABLE: value = irq_enable;

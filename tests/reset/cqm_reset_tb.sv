@@ -4,7 +4,7 @@
 
 module cqm_reset_tb;
 
-    localparam real CLK_PERIOD_NS = 12.195;
+    localparam real CLK_PERIOD_NS = 11.111;
     localparam real HCLK_PERIOD_NS = 20.0;
     localparam real HCLK_OFFSET_NS = 3.7;
     localparam int  RESET_CYCLES = 8;
