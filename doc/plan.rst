@@ -900,6 +900,131 @@ and 46 nets rerouted. Setup at ss stayed at +0.580 ns, hold at ff rose from
 +0.032 to +0.093 ns, and the smallest port budget margin of the models became
 +0.086 ns from the tree's end (``runs/58_eco1.rst``).
 
+Speed grade 2.0
+---------------
+
+Release 2.0 is the 90 MHz speed grade of the block, built as a new base
+layout on the main line. It keeps release 1.1's function, register map
+(``INFO`` reads revision 1), port cycle timing, outline, signal pins, pin
+order, port budgets in ns and the met5 supply straps that the chip joins, so
+that it drops into release 1.1's place. Only ``clk`` changes, to 11.111 ns. A
+slot of seven cycles then takes 77.8 ns, so the block sustains 12.86 million
+cells a second each way. The limits are release 1.0's with the period, the
+throughput bars (12.8 Mcells/s), the SRAMs' power for the IR drop (4.4 mW
+each, 4 mW scaled with the access rate) and the die (at most 4,982,000 um2,
+release 1.1's outline) changed, and the testbench of release 1.1 is locked.
+The sign-off configuration is ``signoff/cqm_90mhz.toml``.
+
+Base
+~~~~
+
+ECO 1 is merged into the sources: the revision and the reset values are in
+``rtl/cqm_regs.sv``, and the bench, the reference model and the counter bench
+are release 1.1's. The patch in ``eco/``, the ECO stage and the ECO's
+configuration leave the build. The stage would swap flops that 2.0 already
+builds as set-type flops, and the patch no longer applies. Releases 1.0 and
+1.1 rebuild from their release commits, and the method of ECO 1's stage
+(``flow/eco.tcl`` at ``bea46e3``) is the starting point for 2.0's later ECOs.
+
+Milestones
+~~~~~~~~~~
+
+The work follows the milestones that closed release 1.0:
+
+1. Placed timing at ss, with scan flops, clock gates, OCV and uncertainty,
+   within 5% of 11.111 ns (-0.556 ns) before the first route.
+2. A full pass to the GDS and the sign-off command on ``cqm_90mhz``.
+3. RTL freeze for 2.0, named here with its commit.
+4. Closure by class of endpoint to ``SIGNOFF PASS``.
+
+Timing at 90 MHz
+~~~~~~~~~~~~~~~~
+
+Run 54's sign-off table, taken 1.084 ns tighter, gives the classes that miss
+at 11.111 ns. The first 2.0 run (run 64, release 1.1's RTL at 11.111 ns)
+shows how far the flow's own repair takes them.
+
+============================================= ========= =========== =========== ===========
+Class                                         Endpoints Run 54 less Run 64,     Run 64,
+                                                        1.084 ns    clock tree  global
+                                                                                routing
+============================================= ========= =========== =========== ===========
+Register block occupancy counters             45        -0.507 ns   +0.203 ns   +1.073 ns
+Context loop, decision, head and link regs    27        -0.285 ns   +0.043 ns   -0.287 ns
+Register block discard counters               6         -0.101 ns   +0.611 ns   +1.069 ns
+Free-list head and link reads                 2         -0.200 ns   +0.716 ns   +0.978 ns
+Ingress circuit register                      4         -0.106 ns   +0.854 ns   +1.149 ns
+============================================= ========= =========== =========== ===========
+
+Run 64 meets setup at sign-off (+0.199 ns at ss), but only because timing
+repair sized the loop's cells up. It leaves the loop at +0.043 ns after the
+clock tree and at -0.287 ns after global routing (``l_head``, from the link
+memory's read data), and the occupancy counters at +0.203 ns after the tree. The stage margins below ask for 1.65 ns of data setup margin
+after the tree and 0.30 ns after global routing, so each class is fixed at its
+cause. Logic depth is fixed in the RTL and distance in the floorplan.
+
+Context loop
+~~~~~~~~~~~~
+
+The context loop is the recurrence of stage D. It forwards the decision
+fields of the operation one stage ahead, compares the depth with the
+thresholds, decides, and writes the next fields back into the same registers
+in one cycle. Another stage would only move the loop. A stage on the dequeue
+side would also break the five-cycle bound from dequeue command to buffer read
+request, which the locked bench measures at exactly 5, and put a fifth
+operation in flight. The loop is therefore shortened within its cycle.
+
+Run 64's worst loop path, from ``r_ahead`` to ``d_decision``, after the clock
+tree at ss:
+
+============================================================ ==============
+Part                                                         Delay (ns)
+============================================================ ==============
+Clock-to-Q of ``r_ahead``                                    0.79
+Forward select of 52 decision bits, with its fan-out         2.08
+Threshold compares of the selected depth                     4.31
+Decision                                                     0.72
+Fan-out of the decision                                      0.58
+Next-field select and final multiplexer                      1.33
+Data path, late derate included                              9.80
+Clock skew, library setup and uncertainty (0.37)             1.18
+Slack at 11.111 ns                                           +0.13
+============================================================ ==============
+
+The compares do not depend on which candidate is forwarded, so they move
+ahead of the select. Both candidates, the table's word in ``r_decision`` and
+the forwarded ``d_decision``, are compared with their own profile's
+thresholds straight from registers, and the depth and count arithmetic
+(depth plus or minus one, depth less the open-frame count, the count plus or
+minus one, the kept tail and depth) is formed for both. ``r_ahead`` then
+selects a few results late, and the decision and the field multiplexers take
+candidates that are already formed. The budget for the restructured loop:
+
+============================================================ ==============
+Part                                                         Budget (ns)
+============================================================ ==============
+Clock-to-Q                                                   0.80
+Threshold look-up of the forwarded profile                   1.0
+Threshold compares from registers                            2.0 to 2.5
+Late select by ``r_ahead``                                   0.35
+Decision                                                     0.72
+Decision fan-out and next-field select                       1.6
+Data path                                                    6.5 to 7.0
+Clock skew, library setup and uncertainty                    1.18
+Slack at 11.111 ns, before repair                            +2.9 to +3.4
+============================================================ ==============
+
+After placement and the tree this leaves 1.5 ns or more, which covers the
+margin after the tree. The registers and their next-state functions stay as
+they are, so the merge with up to four operations in flight on one circuit,
+the purge racing a dequeue within its slot and every bypass keep their cycle
+behaviour. The change is proved equivalent to release 1.1's module by the
+equivalence checker, and the pipeline model, whose rules are the cycle
+behaviour, holds unchanged. The merge at R and the link-word select at L get
+the same treatment: the five sources of the merge are selected by one-hot
+terms decoded from the circuit compares, and the head and the purged frame's
+first cell share one select of the link word.
+
 Size by unit
 ------------
 
