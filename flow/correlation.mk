@@ -70,7 +70,7 @@ record-slack:
 
 # Setup slack on the sign-off command's own extraction at the slow corner,
 # which uses the maximum RC rules, as the sign-off reference of the margins
-SIGNOFF_SPEF ?= $(BUILD)/signoff/$(TOP)/parasitics/ss_100C_1v60.spef
+SIGNOFF_SPEF ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics/ss_100C_1v60.spef
 
 signoff-margins:
 	$(call progress,setup slack of $(FLOW) on the sign-off extraction)

@@ -208,26 +208,39 @@ def derive(args):
                      for entry in placed.values())
     log(f"standard cells: {cell_count}, {cell_area:.0f} um2; macros: 8, {macro_area:.0f} um2")
 
-    # Size the core for the starting utilization
-    core_target = (cell_area + macro_area) / args.utilization
-    width = round(math.sqrt(core_target * args.aspect) / site_width) * site_width
-    height = round(width / args.aspect / row_height) * row_height
-    utilization = (cell_area + macro_area) / (width * height)
-    log(f"core {width:.2f} x {height:.2f} um (aspect {width / height:.4f}), utilization {100 * utilization:.2f}%")
+    if args.outline:
+        # Keep the outline given, and report what the cells fill of it
+        die = list(args.outline[:4])
+        core = list(args.outline[4:])
+        width, height = core[2] - core[0], core[3] - core[1]
+        die_width, die_height = die[2] - die[0], die[3] - die[1]
+        for value in core[:2]:
+            if abs(value / site_width - round(value / site_width)) > 1e-6 and abs(value / row_height - round(value / row_height)) > 1e-6:
+                raise FloorplanError(f"core corner {value:.3f} um is on neither the site nor the row grid")
+        utilization = (cell_area + macro_area) / (width * height)
+        log(f"outline given: core {width:.2f} x {height:.2f} um (aspect {width / height:.4f}), "
+            f"cells and macros fill {100 * utilization:.2f}%")
+    else:
+        # Size the core for the starting utilization
+        core_target = (cell_area + macro_area) / args.utilization
+        width = round(math.sqrt(core_target * args.aspect) / site_width) * site_width
+        height = round(width / args.aspect / row_height) * row_height
+        utilization = (cell_area + macro_area) / (width * height)
+        log(f"core {width:.2f} x {height:.2f} um (aspect {width / height:.4f}), utilization {100 * utilization:.2f}%")
 
-    # Frame the core in a die of the same aspect
-    # Equal margins would leave the die short of 3:2, because the margin adds
-    # the same to both edges. The east and west margins are widened instead,
-    # in whole sites, until the die's width is within one site of its target.
-    core_y0 = snap_up(args.margin, row_height)
-    die_height = height + 2 * core_y0
-    core_x0 = max(snap_up(args.margin, site_width),
-                  round((args.aspect * die_height - width) / 2 / site_width) * site_width)
-    die_width = width + 2 * core_x0
-    core = [core_x0, core_y0, core_x0 + width, core_y0 + height]
-    die = [0.0, 0.0, die_width, die_height]
+        # Frame the core in a die of the same aspect
+        # Equal margins would leave the die short of 3:2, because the margin adds
+        # the same to both edges. The east and west margins are widened instead,
+        # in whole sites, until the die's width is within one site of its target.
+        core_y0 = snap_up(args.margin, row_height)
+        die_height = height + 2 * core_y0
+        core_x0 = max(snap_up(args.margin, site_width),
+                      round((args.aspect * die_height - width) / 2 / site_width) * site_width)
+        die_width = width + 2 * core_x0
+        core = [core_x0, core_y0, core_x0 + width, core_y0 + height]
+        die = [0.0, 0.0, die_width, die_height]
     log(f"die {die_width:.2f} x {die_height:.2f} um (aspect {die_width / die_height:.5f}, "
-        f"{die_width * die_height:.0f} um2), margins {core_x0:.2f} um east and west, {core_y0:.2f} um north and south")
+        f"{die_width * die_height:.0f} um2), margins {core[0] - die[0]:.2f} um east and west, {core[1] - die[1]:.2f} um north and south")
     if abs(die_width - args.aspect * die_height) > site_width + 1e-6:
         raise FloorplanError(f"the die is {die_width:.2f} um wide, more than a site from {args.aspect} x {die_height:.2f} um")
 
@@ -351,6 +364,8 @@ def main():
     parser.add_argument("--tech-lef", default=f"{flow_home}/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef")
     parser.add_argument("--site", default="unithd")
     parser.add_argument("--utilization", type=float, default=0.46)
+    parser.add_argument("--outline", type=float, nargs=8, metavar="UM",
+                        help="die x0 y0 x1 y1 and core x0 y0 x1 y1 to keep, in place of deriving them")
     parser.add_argument("--aspect", type=float, default=1.5, help="core width over height")
     parser.add_argument("--margin", type=float, default=10.0, help="die edge to core, um")
     parser.add_argument("--channel", type=float, default=60.0, help="macro keep-out, um")

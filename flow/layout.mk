@@ -3,6 +3,10 @@
 export LAYOUT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 # Floorplan
+# The 90 MHz grade takes release 1.1's place in the chip, so its die and core
+# are release 1.1's (die, then core, x0 y0 x1 y1 in um). The utilization then
+# follows from the cells.
+export FLOORPLAN_OUTLINE = 0 0 2733.32 1822.40 16.10 10.88 2717.22 1811.52
 export FLOORPLAN_UTILIZATION = 0.46
 export FLOORPLAN_ASPECT = 1.5
 export FLOORPLAN_CHANNEL = 80

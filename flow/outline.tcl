@@ -1,7 +1,11 @@
 # Outline from the netlist
 
 # Derive outline and macro placement
-exec python3 $::env(LAYOUT_DIR)/floorplan.py \
+set outline {}
+if {[info exists ::env(FLOORPLAN_OUTLINE)] && $::env(FLOORPLAN_OUTLINE) ne ""} {
+  set outline [list --outline {*}$::env(FLOORPLAN_OUTLINE)]
+}
+exec python3 $::env(LAYOUT_DIR)/floorplan.py {*}$outline \
   --netlist $::env(FLOORPLAN_NETLIST) \
   --top $::env(DESIGN_NAME) \
   --liberty {*}$::env(FLOORPLAN_LIBS) \

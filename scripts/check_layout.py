@@ -11,8 +11,9 @@ from pathlib import Path
 # Targets of the requirements and the architecture
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
-UTILIZATION = 0.46
-UTILIZATION_TOLERANCE = 0.005
+# Release 1.1's die and core, x0 y0 x1 y1 in um, which release 2.0 keeps
+DIE_UM = (0.0, 0.0, 2733.32, 1822.40)
+CORE_UM = (16.10, 10.88, 2717.22, 1811.52)
 CHANNEL_UM = 80.0
 ROW_CHANNEL_UM = 300.0
 ROW_CHANNEL_TOLERANCE_UM = 10.0
@@ -321,11 +322,14 @@ def check_outline(design, plan, masters):
            f"die {die_width:.2f} x {die_height:.2f} um, width over height {die_width / die_height:.5f}, "
            f"{die_width - ASPECT * die_height:+.2f} um from {ASPECT} x its height (limit one site, {site:.2f} um)")
 
+    same_die = all(abs(a - b) < 1e-3 for a, b in zip(die, DIE_UM))
+    same_core = all(abs(a - b) < 1e-3 for a, b in zip((x0, y0, x1, y1), CORE_UM))
+    report("release 1.1 outline", same_die and same_core,
+           f"die {' '.join(f'{v:.2f}' for v in die)} and core {x0:.2f} {y0:.2f} {x1:.2f} {y1:.2f} um "
+           f"(release 1.1: die {' '.join(f'{v:.2f}' for v in DIE_UM)}, core {' '.join(f'{v:.2f}' for v in CORE_UM)})")
     utilization = (plan["cell_area_um2"] + plan["macro_area_um2"]) / (width * height)
-    report("starting utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-           f"{plan['cell_area_um2']:.0f} um2 of synthesized cells and {plan['macro_area_um2']:.0f} um2 of "
-           f"macros fill {100 * utilization:.2f}% of the core (target {100 * UTILIZATION:.0f}% "
-           f"+- {100 * UTILIZATION_TOLERANCE:.1f})")
+    print(f"note  starting utilization: {plan['cell_area_um2']:.0f} um2 of synthesized cells and "
+          f"{plan['macro_area_um2']:.0f} um2 of macros fill {100 * utilization:.2f}% of the core", flush=True)
 
     # Report what placement has added
     placed = {"cells": 0.0, "taps": 0.0, "macros": 0.0}
