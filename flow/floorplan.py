@@ -263,14 +263,19 @@ def derive(args):
     table = lefs[TABLE_MASTER]
     link = lefs[LINK_MASTER]
     columns = [0.0] * 4
-    columns[0] = snap_up(core[0] + channel, site_width, core[0])
-    columns[1] = snap_up(columns[0] + table["width"] + channel, site_width, core[0])
+    first = snap_up(core[0] + channel, site_width, core[0])
+    columns[1] = snap_up(first + table["width"] + channel, site_width, core[0])
+    columns[0] = snap_up(first - args.table_channel_extra, site_width, core[0])
+    west_band = columns[0] - core[0]
+    if west_band < args.min_west_band:
+        raise FloorplanError(f"the west band would be {west_band:.2f} um, at least {args.min_west_band:.0f} um is needed")
     columns[3] = snap_down(core[2] - channel - link["width"], site_width, core[0])
     columns[2] = snap_down(columns[3] - channel - link["width"], site_width, core[0])
     spine = [columns[1] + table["width"], columns[2]]
     spine_width = spine[1] - spine[0]
     row_length = 4 * channel + 2 * table["width"] + 2 * link["width"]
-    log(f"macro row: {row_length:.1f} um with channels, spine {spine_width:.2f} um")
+    log(f"macro row: {row_length:.1f} um with channels, spine {spine_width:.2f} um, "
+        f"{columns[1] - columns[0] - table['width']:.2f} um between the tables, west band {west_band:.2f} um")
     if spine_width < args.min_spine:
         raise FloorplanError(
             f"the macro row does not fit: it needs {row_length:.1f} um plus a spine of at least "
@@ -320,6 +325,8 @@ def derive(args):
         "die": [on_grid(v, grid) for v in die],
         "core": [on_grid(v, grid) for v in core],
         "channel_um": channel,
+        "table_channel_um": round(columns[1] - columns[0] - table["width"], 3),
+        "west_band_um": round(west_band, 3),
         "row_channel": [on_grid(middle_top, grid), on_grid(north_bottom, grid)],
         "spine": [on_grid(v, grid) for v in spine],
         "spine_width_um": round(spine_width, 3),
@@ -370,6 +377,9 @@ def main():
     parser.add_argument("--margin", type=float, default=10.0, help="die edge to core, um")
     parser.add_argument("--channel", type=float, default=60.0, help="macro keep-out, um")
     parser.add_argument("--row-channel", type=float, default=200.0, help="channel between macro rows, um")
+    parser.add_argument("--table-channel-extra", type=float, default=0.0,
+                        help="width taken from the west band and added to the channel between the tables, um")
+    parser.add_argument("--min-west-band", type=float, default=20.0)
     parser.add_argument("--min-spine", type=float, default=60.0)
     parser.add_argument("--min-south-band", type=float, default=60.0)
     parser.add_argument("--top-pitch", type=float, default=6.9)

@@ -11,6 +11,11 @@ export FLOORPLAN_UTILIZATION = 0.46
 export FLOORPLAN_ASPECT = 1.5
 export FLOORPLAN_CHANNEL = 80
 export FLOORPLAN_ROW_CHANNEL = 300
+# The channel between the table columns carries the context pipeline's nets
+# between the row channel and the south band, where the middle row's write
+# ports face. At 11.111 ns it overflowed global routing on met2, so the west
+# table column moves 40 um into the empty west band and that channel is 120 um.
+export FLOORPLAN_TABLE_CHANNEL_EXTRA = 40
 export FLOORPLAN_NETLIST = $(RESULTS_DIR)/1_2_yosys.v
 export FLOORPLAN_LIBS = $(SLOW_LIB_FILES)
 export PRE_FLOORPLAN_TCL = $(LAYOUT_DIR)/outline.tcl

@@ -16,6 +16,7 @@ exec python3 $::env(LAYOUT_DIR)/floorplan.py {*}$outline \
   --aspect $::env(FLOORPLAN_ASPECT) \
   --channel $::env(FLOORPLAN_CHANNEL) \
   --row-channel $::env(FLOORPLAN_ROW_CHANNEL) \
+  --table-channel-extra $::env(FLOORPLAN_TABLE_CHANNEL_EXTRA) \
   --out $::env(RESULTS_DIR) >@ stdout 2>@ stderr
 
 # Hand the outline to the floorplan step

@@ -15,6 +15,7 @@ ASPECT_TOLERANCE = 0.01
 DIE_UM = (0.0, 0.0, 2733.32, 1822.40)
 CORE_UM = (16.10, 10.88, 2717.22, 1811.52)
 CHANNEL_UM = 80.0
+WEST_BAND_UM = 40.0
 ROW_CHANNEL_UM = 300.0
 ROW_CHANNEL_TOLERANCE_UM = 10.0
 CHAINS = 8
@@ -388,20 +389,26 @@ def check_macros(design, masters, core):
                f"the channel is to the {wanted}")
 
     # Keep-outs between macros and to the north, west and east core edges
-    worst = None
+    # The west band is narrower, because the west table column gives 40 um of
+    # it to the channel between the tables.
+    short = []
+    narrowest = None
     for path, box in boxes.items():
-        edges = {"west": box[0] - core[0], "east": core[2] - box[2], "north": core[3] - box[3]}
-        for edge, gap in edges.items():
-            if worst is None or gap < worst[0]:
-                worst = (gap, f"{path} to the {edge} core edge")
+        gaps = [(box[0] - core[0], WEST_BAND_UM, f"{path} to the west core edge"),
+                (core[2] - box[2], CHANNEL_UM, f"{path} to the east core edge"),
+                (core[3] - box[3], CHANNEL_UM, f"{path} to the north core edge")]
         for other, other_box in boxes.items():
-            if other <= path:
-                continue
-            gap = max(other_box[0] - box[2], box[0] - other_box[2], other_box[1] - box[3], box[1] - other_box[3])
-            if gap < worst[0]:
-                worst = (gap, f"{path} to {other}")
-    report("macro keep-outs", worst[0] >= CHANNEL_UM - 0.005,
-           f"narrowest channel {worst[0]:.2f} um, {worst[1]} (at least {CHANNEL_UM:.0f} um)")
+            if other > path:
+                gap = max(other_box[0] - box[2], box[0] - other_box[2], other_box[1] - box[3], box[1] - other_box[3])
+                gaps.append((gap, CHANNEL_UM, f"{path} to {other}"))
+        for gap, least, where in gaps:
+            if gap < least - 0.005:
+                short.append(f"{where} {gap:.2f} um (at least {least:.0f})")
+            if least == CHANNEL_UM and (narrowest is None or gap < narrowest[0]):
+                narrowest = (gap, where)
+    report("macro keep-outs", not short,
+           f"narrowest channel {narrowest[0]:.2f} um, {narrowest[1]} (at least {CHANNEL_UM:.0f} um, "
+           f"{WEST_BAND_UM:.0f} um to the west core edge); short: {', '.join(short) or 'none'}")
 
     # Rows, channel between them and spine
     by_place = {MACROS[path]: box for path, box in boxes.items()}
