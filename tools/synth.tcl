@@ -42,6 +42,13 @@ set_keep_hierarchy $units
 read_rtl -top $top {*}$argv
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
+# Keep room for what layout loses
+# gatesyn keeps no margin of its own, so its late derate is 5% over the
+# layout's. Without it, paths that looked met at the ideal clock were built as
+# ripple chains of full adders.
+set_timing_derate -late 1.10 -cell_delay
+set_timing_derate -late 1.10 -net_delay
+
 # Keep the clock gates of the wrapper, also those that are always enabled
 set registers [dict create]
 foreach cell [all_registers -cells] {
