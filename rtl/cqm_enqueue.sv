@@ -94,6 +94,20 @@ module cqm_enqueue #(
         logic [10:0] index;
     } head_t;
 
+    // Threshold results and next-field sums of one candidate context
+    typedef struct packed {
+        logic        at_limit;
+        logic        early_hit;
+        logic        sent;
+        logic        more_than_one;
+        logic        head_in_frame;
+        logic [10:0] depth_up;
+        logic [10:0] depth_down;
+        logic [10:0] depth_purged;
+        logic [9:0]  open_up;
+        logic [9:0]  open_down;
+    } candidate_t;
+
     localparam int DECISION_BITS = 52;
     localparam int HEAD_BITS = 12;
 
@@ -135,10 +149,8 @@ module cqm_enqueue #(
     logic             match_link;
     logic             match_write;
     logic             match_retired;
-    decision_t        forward_decision;
-    logic             forward_decision_en;
-    head_t            forward_head;
-    logic             forward_head_en;
+    logic [4:0]       decision_source;
+    logic [3:0]       head_source;
     decision_t        merged_decision;
     head_t            merged_head;
 
@@ -166,7 +178,9 @@ module cqm_enqueue #(
     head_t            current_head;
     logic [29:0]      threshold_read;
     logic [29:0]      threshold_ahead;
-    logic [29:0]      threshold;
+    candidate_t       candidate_read;
+    candidate_t       candidate_ahead;
+    candidate_t       candidate;
     logic [10:0]      depth;
     logic [10:0]      open_count;
     logic             at_limit;
@@ -182,6 +196,7 @@ module cqm_enqueue #(
     logic             head_in_frame;
     logic [10:0]      kept_tail;
     logic [10:0]      kept_depth;
+    logic             kept_any;
     logic             head_set;
     logic             flush;
     logic             purge_decided;
@@ -223,6 +238,8 @@ module cqm_enqueue #(
     logic             head_moves;
     logic [3:0]       head_select;
     logic [3:0]       first_select;
+    head_t            early_head;
+    logic [10:0]      early_first_cell;
     head_t            final_head;
     logic [10:0]      first_cell;
 
@@ -248,6 +265,30 @@ module cqm_enqueue #(
     logic             w_link_write;
     logic [10:0]      w_old_tail;
     logic             w_link_eof;
+
+    // Evaluate one candidate context against its profile's thresholds
+    function automatic candidate_t evaluate(decision_t fields, logic [29:0] limits, logic short_of_buffer, logic cell_clp);
+        candidate_t result;
+        logic [9:0] early_limit;
+
+        // Pick the early threshold before the comparison
+        early_limit = cell_clp ? limits[19:10] : limits[9:0];
+        result.at_limit = short_of_buffer | (fields.depth >= {1'b0, limits[29:20]});
+        result.early_hit = fields.depth >= {1'b0, early_limit};
+
+        // Test the depth
+        result.sent = fields.depth != 11'd0;
+        result.more_than_one = fields.depth[10:1] != 10'd0;
+        result.head_in_frame = fields.depth == {1'b0, fields.open_count};
+
+        // Form the next counts
+        result.depth_up = fields.depth + 11'd1;
+        result.depth_down = fields.depth - 11'd1;
+        result.depth_purged = fields.depth - {1'b0, fields.open_count};
+        result.open_up = fields.open_count + 10'd1;
+        result.open_down = fields.open_count - 10'd1;
+        return result;
+    endfunction
 
     // Clear the tables after reset
     always_ff @(posedge clk or negedge rst_n) begin
@@ -372,14 +413,21 @@ module cqm_enqueue #(
     assign match_write = l_valid & (l_circuit == i_circuit);
     assign match_retired = w_valid & (w_circuit == i_circuit);
 
-    assign forward_decision = match_link ? d_decision : (match_write ? l_decision : w_decision);
-    assign forward_decision_en = match_link | match_write | match_retired;
-    assign forward_head = match_write ? l_head : w_head;
-    assign forward_head_en = match_write | match_retired;
+    // Decode one-hot selects for the forwards and both banks
+    assign decision_source[4] = match_link;
+    assign decision_source[3] = ~match_link & match_write;
+    assign decision_source[2] = ~match_link & ~match_write & match_retired;
+    assign decision_source[1] = ~match_link & ~match_write & ~match_retired & i_circuit[9];
+    assign decision_source[0] = ~match_link & ~match_write & ~match_retired & ~i_circuit[9];
 
-    // Merge with the table word as a 3:1 mux per bit, after the falling edge
-    assign merged_decision = (forward_decision & {DECISION_BITS{forward_decision_en}}) | (read_decision[0] & {DECISION_BITS{~forward_decision_en & ~i_circuit[9]}}) | (read_decision[1] & {DECISION_BITS{~forward_decision_en & i_circuit[9]}});
-    assign merged_head = (forward_head & {HEAD_BITS{forward_head_en}}) | (read_head[0] & {HEAD_BITS{~forward_head_en & ~i_circuit[9]}}) | (read_head[1] & {HEAD_BITS{~forward_head_en & i_circuit[9]}});
+    assign head_source[3] = match_write;
+    assign head_source[2] = ~match_write & match_retired;
+    assign head_source[1] = ~match_write & ~match_retired & i_circuit[9];
+    assign head_source[0] = ~match_write & ~match_retired & ~i_circuit[9];
+
+    // Merge with the table word in one AND-OR level, after the falling edge
+    assign merged_decision = (d_decision & {DECISION_BITS{decision_source[4]}}) | (l_decision & {DECISION_BITS{decision_source[3]}}) | (w_decision & {DECISION_BITS{decision_source[2]}}) | (read_decision[1] & {DECISION_BITS{decision_source[1]}}) | (read_decision[0] & {DECISION_BITS{decision_source[0]}});
+    assign merged_head = (l_head & {HEAD_BITS{head_source[3]}}) | (w_head & {HEAD_BITS{head_source[2]}}) | (read_head[1] & {HEAD_BITS{head_source[1]}}) | (read_head[0] & {HEAD_BITS{head_source[0]}});
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -439,9 +487,14 @@ module cqm_enqueue #(
         end
     end
 
-    assign threshold = r_ahead ? threshold_ahead : threshold_read;
-    assign at_limit = r_short | (depth >= {1'b0, threshold[29:20]});
-    assign early_hit = r_clp ? (depth >= {1'b0, threshold[19:10]}) : (depth >= {1'b0, threshold[9:0]});
+    // Compare and count on both candidates from registers, then let the
+    // forward select the results
+    assign candidate_read = evaluate(r_decision, threshold_read, r_short, r_clp);
+    assign candidate_ahead = evaluate(d_decision, threshold_ahead, r_short, r_clp);
+    assign candidate = r_ahead ? candidate_ahead : candidate_read;
+
+    assign at_limit = candidate.at_limit;
+    assign early_hit = candidate.early_hit;
 
     // Decide an arriving cell
     always_comb begin
@@ -484,13 +537,14 @@ module cqm_enqueue #(
     end
 
     assign start_discard = ~queue & (r_oam | ~current.in_frame | (current.mode == EARLY_DISCARD));
-    assign sent = depth != 11'd0;
+    assign sent = candidate.sent;
 
     // Refuse a profile number that the block does not have
     assign profile_in_range = r_profile < 5'(PROFILES);
-    assign head_in_frame = depth == open_count;
+    assign head_in_frame = candidate.head_in_frame;
     assign kept_tail = (purge & ~head_in_frame) ? current.last_tail : current.tail;
-    assign kept_depth = purge ? depth - open_count : depth;
+    assign kept_depth = purge ? candidate.depth_purged : depth;
+    assign kept_any = purge ? ~head_in_frame : sent;
     assign head_set = r_enqueue & queue & ~sent;
     assign flush = r_command & (r_op == OP_FLUSH);
     assign purge_decided = r_enqueue & purge;
@@ -504,9 +558,9 @@ module cqm_enqueue #(
             next.not_purgeable = next_not_purgeable;
             if (queue) begin
                 next.tail = r_cell;
-                next.depth = depth + 11'd1;
+                next.depth = candidate.depth_up;
                 if (next_in_frame) begin
-                    next.open_count = current.open_count + 10'd1;
+                    next.open_count = candidate.open_up;
                 end else begin
                     next.open_count = 10'd0;
                     next.last_tail = r_cell;
@@ -517,15 +571,15 @@ module cqm_enqueue #(
                 if (purge | ~next_in_frame) begin
                     next.open_count = 10'd0;
                 end
-                if (~next_in_frame & (kept_depth != 11'd0)) begin
+                if (~next_in_frame & kept_any) begin
                     next.last_tail = kept_tail;
                 end
             end
         end
         if (r_dequeue & sent) begin
-            next.depth = depth - 11'd1;
+            next.depth = candidate.depth_down;
             if (head_in_frame) begin
-                next.open_count = current.open_count - 10'd1;
+                next.open_count = candidate.open_down;
                 next.not_purgeable = 1'b1;
             end
         end
@@ -549,7 +603,7 @@ module cqm_enqueue #(
     // not wait for the threshold comparison, to keep it off the macro
     // address path; the word is valid because the open frame follows it.
     assign purge_possible = r_enqueue & ~r_oam & current.in_frame & (current.mode == ACCEPTING) & ~current.not_purgeable;
-    assign link_rd_en = (r_dequeue & (depth[10:1] != 10'd0)) | (purge_possible & ~head_in_frame);
+    assign link_rd_en = (r_dequeue & candidate.more_than_one) | (purge_possible & ~head_in_frame);
     assign link_rd_cell = r_dequeue ? current_head.index : current.last_tail;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -637,9 +691,15 @@ module cqm_enqueue #(
     assign head_select = {head_moves & hit_write, head_moves & hit_retired, head_moves & hit_memory, ~head_moves};
     assign first_select = {~emptied & hit_write, ~emptied & hit_retired, ~emptied & hit_memory, emptied};
 
-    assign final_head.index = (l_decision.tail & {11{head_select[3]}}) | (w_decision.tail & {11{head_select[2]}}) | (link_rd_next & {11{head_select[1]}}) | (base_head.index & {11{head_select[0]}});
-    assign final_head.eof = (link_wr_eof & head_select[3]) | (w_link_eof & head_select[2]) | (link_rd_eof & head_select[1]) | (base_head.eof & head_select[0]);
-    assign first_cell = (l_decision.tail & {11{first_select[3]}}) | (w_decision.tail & {11{first_select[2]}}) | (link_rd_next & {11{first_select[1]}}) | (base_head.index & {11{first_select[0]}});
+    // Combine the register terms first, so that the link word lands on the
+    // last gate before the register
+    assign early_head.index = (l_decision.tail & {11{head_select[3]}}) | (w_decision.tail & {11{head_select[2]}}) | (base_head.index & {11{head_select[0]}});
+    assign early_head.eof = (link_wr_eof & head_select[3]) | (w_link_eof & head_select[2]) | (base_head.eof & head_select[0]);
+    assign early_first_cell = (l_decision.tail & {11{first_select[3]}}) | (w_decision.tail & {11{first_select[2]}}) | (base_head.index & {11{first_select[0]}});
+
+    assign final_head.index = (link_rd_next & {11{head_select[1]}}) | early_head.index;
+    assign final_head.eof = (link_rd_eof & head_select[1]) | early_head.eof;
+    assign first_cell = (link_rd_next & {11{first_select[1]}}) | early_first_cell;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
