@@ -90,6 +90,7 @@ module cqm_ingress (
 
     // Enqueue request
     logic        request_slot;
+    logic        request_free;
     logic        request_event;
     logic        request_load;
     logic [1:0]  pin_done_event;
@@ -254,13 +255,29 @@ module cqm_ingress (
     end
 
     // Request the enqueue in arrival order, as soon as the cell is done
+    assign request_free = !enq_req | enq_grant;
     assign request_event = slot_written[request_slot] ? (bw_last & (bw_slot == request_slot)) : pin_done_event[request_slot];
-    assign request_load = (!enq_req | enq_grant) & slot_busy[request_slot] & (slot_done[request_slot] | request_event);
+    assign request_load = request_free & slot_busy[request_slot] & (slot_done[request_slot] | request_event);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             request_slot <= 1'b0;
             enq_req <= 1'b0;
+        end else begin
+            if (request_load) begin
+                request_slot <= !request_slot;
+                enq_req <= 1'b1;
+            end else if (enq_grant) begin
+                enq_req <= 1'b0;
+            end
+        end
+    end
+
+    // Copy the request slot's fields whenever no request is held. The
+    // enqueue engine reads them only while enq_req is high, and loading them
+    // without request_load keeps bw_ready and ci_valid off these registers.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             enq_circuit <= 10'd0;
             enq_cell <= 11'd0;
             enq_has_cell <= 1'b0;
@@ -268,20 +285,14 @@ module cqm_ingress (
             enq_eof <= 1'b0;
             enq_oam <= 1'b0;
             enq_clp <= 1'b0;
-        end else begin
-            if (request_load) begin
-                request_slot <= !request_slot;
-                enq_req <= 1'b1;
-                enq_circuit <= slot_circuit[request_slot];
-                enq_cell <= slot_cell[request_slot];
-                enq_has_cell <= slot_written[request_slot];
-                enq_short <= slot_short[request_slot];
-                enq_eof <= slot_eof[request_slot];
-                enq_oam <= slot_oam[request_slot];
-                enq_clp <= slot_clp[request_slot];
-            end else if (enq_grant) begin
-                enq_req <= 1'b0;
-            end
+        end else if (request_free) begin
+            enq_circuit <= slot_circuit[request_slot];
+            enq_cell <= slot_cell[request_slot];
+            enq_has_cell <= slot_written[request_slot];
+            enq_short <= slot_short[request_slot];
+            enq_eof <= slot_eof[request_slot];
+            enq_oam <= slot_oam[request_slot];
+            enq_clp <= slot_clp[request_slot];
         end
     end
 

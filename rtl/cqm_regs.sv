@@ -120,8 +120,6 @@ module cqm_regs #(
     logic [31:0]             context_frame;
 
     // Counter events
-    logic                    event_valid;
-    logic [4:0]              event_profile;
     logic [11:0]             event_delta;
     logic                    event_start;
     logic                    event_mid;
@@ -136,10 +134,6 @@ module cqm_regs #(
     logic [31:0]             start_count [PROFILES];
     logic [31:0]             mid_count [PROFILES];
     logic [31:0]             purged_count [PROFILES];
-    logic [31:0]             start_base [PROFILES];
-    logic [31:0]             mid_base [PROFILES];
-    logic [31:0]             purged_base [PROFILES];
-    logic [32:0]             purged_sum [PROFILES];
 
     // Synchronize the core's answers into hclk. The acknowledge and the ready
     // level have no reset, so that a slave just out of an AHB reset sees them
@@ -428,18 +422,18 @@ module cqm_regs #(
         end
     end
 
-    // Register counter events next to the counters
+    // Register counter events next to the counters, the profile decoded
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            event_valid <= 1'b0;
-            event_profile <= 5'd0;
+            event_hit <= '0;
             event_delta <= 12'd0;
             event_start <= 1'b0;
             event_mid <= 1'b0;
             event_purged <= 11'd0;
         end else begin
-            event_valid <= ev_valid;
-            event_profile <= ev_profile;
+            for (int p = 0; p < PROFILES; p++) begin
+                event_hit[p] <= ev_valid & (ev_profile == 5'(p));
+            end
             event_delta <= {11'd0, ev_occupancy_up} - {1'b0, ev_occupancy_down};
             event_start <= ev_start_discard;
             event_mid <= ev_mid_discard;
@@ -450,8 +444,26 @@ module cqm_regs #(
     // Profile banks
     for (genvar p = 0; p < PROFILES; p++) begin : g_profile
         logic        bank_enable;
+        logic [11:0] occupancy_step;
+        logic [6:0]  occupancy_low;
+        logic [5:0]  occupancy_high;
+        logic [5:0]  occupancy_high_carry;
+        logic [11:0] occupancy_next;
         logic        start_step;
         logic        mid_step;
+        logic        start_low_full;
+        logic        mid_low_full;
+        logic        start_full;
+        logic        mid_full;
+        logic        start_increment;
+        logic        mid_increment;
+        logic [10:0] purged_step;
+        logic [32:0] purged_sum;
+        logic [31:0] start_next;
+        logic [31:0] mid_next;
+        logic [31:0] purged_next;
+        logic        start_low_full_next;
+        logic        mid_low_full_next;
         logic [9:0]  early_value;
         logic [9:0]  early_clp1_value;
         logic [9:0]  limit_value;
@@ -466,15 +478,56 @@ module cqm_regs #(
         localparam logic [9:0] EARLY_CLP1_RESET = (p == 0) ? 10'd32 : 10'd0;
         localparam logic [9:0] LIMIT_RESET = (p == 0) ? 10'd64 : 10'd0;
 
-        assign event_hit[p] = event_valid & (event_profile == 5'(p));
+        // Add the occupancy in two halves, the upper one for either carry,
+        // so that the longest carry chain is six bits
+        assign occupancy_step = event_hit[p] ? event_delta : 12'd0;
+        assign occupancy_low = {1'b0, occupancy_value[5:0]} + {1'b0, occupancy_step[5:0]};
+        assign occupancy_high = occupancy_value[11:6] + occupancy_step[11:6];
+        assign occupancy_high_carry = occupancy_value[11:6] + occupancy_step[11:6] + 6'd1;
+        assign occupancy_next = {occupancy_low[6] ? occupancy_high_carry : occupancy_high, occupancy_low[5:0]};
 
-        // Count; a count in the cycle of a clearing write is kept
-        assign start_base[p] = start_clear[p] ? 32'd0 : start_value;
-        assign mid_base[p] = mid_clear[p] ? 32'd0 : mid_value;
-        assign purged_base[p] = purged_clear[p] ? 32'd0 : purged_value;
-        assign start_step = event_hit[p] & event_start & !(&start_base[p]);
-        assign mid_step = event_hit[p] & event_mid & !(&mid_base[p]);
-        assign purged_sum[p] = {1'b0, purged_base[p]} + {22'd0, event_hit[p] ? event_purged : 11'd0};
+        // Count discards, saturating at all ones. A register flags a lower
+        // half of all ones, so that each 16-bit half increments on its own.
+        // A value deposited into a counter must therefore not end in sixteen
+        // ones.
+        assign start_step = event_hit[p] & event_start;
+        assign mid_step = event_hit[p] & event_mid;
+        assign start_full = start_low_full & (&start_value[31:16]);
+        assign mid_full = mid_low_full & (&mid_value[31:16]);
+        assign start_increment = start_step & !start_full;
+        assign mid_increment = mid_step & !mid_full;
+        assign purged_step = event_hit[p] ? event_purged : 11'd0;
+        assign purged_sum = {1'b0, purged_value} + {22'd0, purged_step};
+
+        // Apply a clearing write after the sum, so that the adders start from
+        // the registers alone. A count in the cycle of the clear is kept.
+        always_comb begin
+            if (start_clear[p]) begin
+                start_next = {31'd0, start_step};
+                start_low_full_next = 1'b0;
+            end else if (start_increment) begin
+                start_next = {start_value[31:16] + {15'd0, start_low_full}, start_value[15:0] + 16'd1};
+                start_low_full_next = start_value[15:0] == 16'hFFFE;
+            end else begin
+                start_next = start_value;
+                start_low_full_next = start_low_full;
+            end
+            if (mid_clear[p]) begin
+                mid_next = {31'd0, mid_step};
+                mid_low_full_next = 1'b0;
+            end else if (mid_increment) begin
+                mid_next = {mid_value[31:16] + {15'd0, mid_low_full}, mid_value[15:0] + 16'd1};
+                mid_low_full_next = mid_value[15:0] == 16'hFFFE;
+            end else begin
+                mid_next = mid_value;
+                mid_low_full_next = mid_low_full;
+            end
+            if (purged_clear[p]) begin
+                purged_next = {21'd0, purged_step};
+            end else begin
+                purged_next = purged_sum[32] ? 32'hFFFF_FFFF : purged_sum[31:0];
+            end
+        end
 
         // Clock the bank only when one of its registers changes. Every
         // counter's next value equals its value when nothing counts or
@@ -497,6 +550,8 @@ module cqm_regs #(
                 start_value <= 32'd0;
                 mid_value <= 32'd0;
                 purged_value <= 32'd0;
+                start_low_full <= 1'b0;
+                mid_low_full <= 1'b0;
             end else begin
                 if (bank_write[p] & (access_address[1:0] == 2'd0)) begin
                     early_value <= access_data[9:0];
@@ -507,10 +562,12 @@ module cqm_regs #(
                 if (bank_write[p] & (access_address[1:0] == 2'd2)) begin
                     limit_value <= access_data[9:0];
                 end
-                occupancy_value <= occupancy_value + (event_hit[p] ? event_delta : 12'd0);
-                start_value <= start_base[p] + {31'd0, start_step};
-                mid_value <= mid_base[p] + {31'd0, mid_step};
-                purged_value <= purged_sum[p][32] ? 32'hFFFF_FFFF : purged_sum[p][31:0];
+                occupancy_value <= occupancy_next;
+                start_value <= start_next;
+                mid_value <= mid_next;
+                purged_value <= purged_next;
+                start_low_full <= start_low_full_next;
+                mid_low_full <= mid_low_full_next;
             end
         end
 
