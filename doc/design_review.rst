@@ -192,3 +192,76 @@ have a directed test (``resets`` and ``discard``).
      - ``discard``, a flush in each discard mode. Operation model, variant
        ``FLUSH_KEEPS_FRAME_END``.
 
+
+Review of the 90 MHz speed grade
+--------------------------------
+
+The plan for release 2.0, the 90 MHz drop-in for release 1.1 on a new base
+with a locked testbench, was reviewed in one round against the requirements,
+the architecture and the limits. Its five findings are numbered as that
+review numbers them, and each is fixed in the plan (*Cell queue manager plan*,
+section Speed grade 2.0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - Once ``tb/`` holds release 1.1's bench, a rebuild of ``bea46e3`` with
+       the lock present fails the lock check on three bench files and the
+       missing 90 MHz limits. On main, ECO 1's patch no longer applies, and
+       its stage would swap flops that 2.0 already builds as set-type flops.
+     - Serious
+     - ECO 1's patch and stage leave main's build and CI. A rebuild of
+       release 1.x is judged by its layout, byte for byte against its run on
+       record, and the README says that its lock check fails for that reason
+       alone.
+     - CI on main after the merge. The README's section on rebuilding
+       releases 1.0 and 1.1.
+   * - 14
+     - At 11.111 ns the context loop's decision and head registers read about
+       -0.29 ns. The loop is a one-cycle recurrence through its bypasses, so
+       another stage only moves it. A stage on the dequeue side breaks the
+       five-cycle read bound, which the locked bench measures at exactly 5,
+       and puts a fifth operation in flight.
+     - Serious
+     - The loop's logic is shortened within its cycle: the compares are made
+       against each forwarded depth in parallel and selected late, budgeted
+       at 11.111 ns in the plan before the RTL work.
+     - Placed timing at ss of the loop's class. The pipeline model. The
+       locked bench.
+   * - 15
+     - Release 1.1's views give hub input setup 0.934 and 0.879 ns (mean and
+       tree-end readings) at 12.195 ns, so about -0.15 and -0.21 ns at
+       11.111 ns. The sign-off command's port check, with its ``buf_4``
+       driver, doesn't show it, and the RTL can't reach these pin-to-register
+       paths.
+     - Serious
+     - A class of its own: each hub input's window between hold at ff and
+       setup at ss is derived by both readings before the first run, and
+       fixed at its cause.
+     - The views check, by both readings, on 2.0's views.
+   * - 16
+     - The via4 cuts where a met5 strap crosses an SRAM ring carry 94.4% of
+       the LEF's 90 C limit in release 1.1 with the straps fed at their ends,
+       about 104% at 90 MHz, before any derating to 100 C. Only one column of
+       two cuts fits across the ring's 1.74 um side, and the plan had frozen
+       the met5 straps.
+     - Serious
+     - Extra or locally wider met5 over the macro columns, leaving the pins
+       that the chip joins as they are. The LEF comparison covers the
+       outline, the signal pins and those supply pins.
+     - ``make em`` on 2.0's layout. The LEF comparison with release 1.1.
+   * - 17
+     - Stage margins taken from 2.0's few runs alone could fall below the
+       0.30 ns at global routing that release 1.0's runs already showed, so
+       an endpoint that meets its margin there could still fail at sign-off.
+     - Serious
+     - The margins are taken over every run on record, release 1.0's tables
+       and 2.0's runs together.
+     - ``make signoff-margins`` on 2.0's final run.
