@@ -3,6 +3,9 @@
 source $::env(LAYOUT_DIR)/scan_stitch.tcl
 source $::env(LAYOUT_DIR)/sram_drivers.tcl
 
+# Add the spare cells once the chains are stitched, so that no spare flop joins one
+source $::env(LAYOUT_DIR)/spares.tcl
+
 # Connect the supplies of the new cells
 global_connect
 

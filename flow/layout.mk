@@ -23,6 +23,7 @@ export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(LAYOUT_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)/macros.tcl
 export PDN_TCL = $(LAYOUT_DIR)/pdn.tcl
+export POST_PDN_TCL = $(LAYOUT_DIR)/pdn_ring_vias.tcl
 
 # Cells keep 2 um off the macros, like the rows and the power grid
 export MACRO_PLACE_HALO = 2 2
@@ -40,5 +41,7 @@ export PLACE_DENSITY = 0.55
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
+# The hook after global placement stitches the scan chains and then adds the
+# spare cells, so that no spare flop joins a chain.
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/global_place_hook.tcl
 export PRE_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/detail_place_padding.tcl

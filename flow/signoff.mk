@@ -259,6 +259,20 @@ view-check-budgets:
 		$(call view_file,$(TOP)_$(SLOW_CORNER).lib) $(call view_file,$(TOP)_$(FAST_CORNER).lib)
 
 # ----------------------------------------------------------------------------
+# Abstract against an earlier release's: outline, signal pins and their order
+# along each edge, and every supply strap of the earlier release. Extra met5
+# over the macros is listed and allowed.
+LEF_BASE ?=
+LEF_NEW ?= $(VIEWS)/$(TOP).lef
+LEF_FLOORPLAN ?= $(RESULTS)/floorplan.json
+
+.PHONY: lef-compare
+lef-compare:
+	$(call progress,abstract against $(LEF_BASE))
+	@test -n "$(LEF_BASE)" || { echo "lef-compare: name the earlier abstract, such as make lef-compare LEF_BASE=release/cqm.lef"; exit 1; }
+	$(PYTHON) scripts/lef_compare.py --base $(LEF_BASE) --lef $(LEF_NEW) --floorplan $(LEF_FLOORPLAN)
+
+# ----------------------------------------------------------------------------
 # Electromigration of the final layout: supply grid currents, and a bound on
 # each signal net's RMS current
 # The workload's activity and the slow corner's parasitics come from the

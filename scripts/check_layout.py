@@ -19,6 +19,8 @@ WEST_BAND_UM = 40.0
 ROW_CHANNEL_UM = 300.0
 ROW_CHANNEL_TOLERANCE_UM = 10.0
 CHAINS = 8
+# Spare cells, which the spare cell step names with this prefix
+SPARE_PREFIX = "spare_"
 HUB_ORDER = ["bw_", "br_", "ci_", "co_"]
 NORTH_PORTS = r"^(h(sel|addr|trans|write|size|ready|wdata|rdata|readyout|resp)|irq|clk|hclk|rst_n|hresetn|scan_en|test_mode|scan_in|scan_out)(\[\d+\])?$"
 PIN_LAYERS = {"N": "met2", "S": "met2", "E": "met3", "W": "met3"}
@@ -511,8 +513,9 @@ def check_layers(design, settings):
 
 def check_chains(netlist, chain_file):
     design = netlist.design
-    scan_flops = {name for name in design["components"] if netlist.kind(name) == "scan"}
-    plain_flops = [name for name in design["components"] if netlist.kind(name) == "flop"]
+    spares = {name for name in design["components"] if plain(name).startswith(SPARE_PREFIX)}
+    scan_flops = {name for name in design["components"] if netlist.kind(name) == "scan" and name not in spares}
+    plain_flops = [name for name in design["components"] if netlist.kind(name) == "flop" and name not in spares]
     report("scan flops", bool(scan_flops) and not plain_flops,
            f"{len(scan_flops)} scan flops, {len(plain_flops)} flops without scan"
            + (f" ({', '.join(plain(n) for n in plain_flops[:3])})" if plain_flops else ""))
@@ -524,6 +527,14 @@ def check_chains(netlist, chain_file):
         if end != f"scan_out[{index}]":
             problems.append(f"scan_in[{index}] ends at {end}")
         chains.append(elements)
+
+    # Spare flops stay out of every chain
+    spare_flops = [name for name in spares if netlist.kind(name) in ("scan", "flop")]
+    joined = [plain(e) for chain in chains for e in chain if e in spares]
+    report("spare flops", not joined,
+           f"{len(spare_flops)} spare flops, " + (f"in a chain: {', '.join(joined[:3])}" if joined else "none in a chain"))
+    chains = [[e for e in chain if e not in spares] for chain in chains]
+
     stitched = sum(len([e for e in chain if netlist.kind(e) == "scan"]) for chain in chains)
     report("chains stitched", not problems and stitched == len(scan_flops),
            f"{CHAINS} chains from scan_in to scan_out hold {stitched} of {len(scan_flops)} scan flops"

@@ -1,9 +1,9 @@
 # Routed design with faults for scripts/check_final.py: hub pins out of order
 # (co_ west of ci_), an odd number of inverters in the scan path of chain 2,
-# chain 3 ending on a synchronizer's first stage, and chain 7 with five flops
-# against two or three in the others. Repair buffers, a delay cell, an
-# inverter pair, filler cells, an antenna diode and wires are there as a
-# router leaves them, and must pass.
+# chain 3 ending on a synchronizer's first stage, chain 7 with four flops
+# against two or three in the others, and a spare flop at the end of chain 7.
+# Repair buffers, a delay cell, an inverter pair, filler cells, an antenna
+# diode and wires are there as a router leaves them, and must pass.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -51,7 +51,7 @@ COMPONENTS 50 ;
     - u_dequeue.c71$_DFF_PN0_ sky130_fd_sc_hd__sdfrtp_1 + PLACED ( 2210000 100000 ) N ;
     - u_dequeue.c72$_DFF_PN0_ sky130_fd_sc_hd__sdfrtp_1 + PLACED ( 2220000 100000 ) N ;
     - u_dequeue.c73$_DFF_PN0_ sky130_fd_sc_hd__sdfrtp_1 + PLACED ( 2230000 100000 ) N ;
-    - u_dequeue.c74$_DFF_PN0_ sky130_fd_sc_hd__sdfrtp_1 + PLACED ( 2240000 100000 ) N ;
+    - spare_dequeue_0_sdfrtp_1_0 sky130_fd_sc_hd__sdfrtp_1 + PLACED ( 2240000 100000 ) N ;
     - TAP_TAPCELL_ROW_0_0 sky130_fd_sc_hd__tapvpwrvgnd_1 + SOURCE DIST + FIXED ( 23920 10880 ) N ;
     - TAP_TAPCELL_ROW_1_0 sky130_fd_sc_hd__tapvpwrvgnd_1 + SOURCE DIST + FIXED ( 16560 13600 ) FS ;
     - FILLER_0_0 sky130_fd_sc_hd__fill_8 + SOURCE DIST + PLACED ( 10120 10880 ) N ;
@@ -197,7 +197,7 @@ NETS 43 ;
       ( u_enqueue.c40$_DFF_PN0_ CLK ) ( u_enqueue.c41$_DFF_PN0_ CLK ) ( u_enqueue.c50$_DFF_PN0_ CLK )
       ( u_enqueue.c51$_DFF_PN0_ CLK ) ( u_freelist.c60$_DFF_PN0_ CLK ) ( u_freelist.c61$_DFF_PN0_ CLK )
       ( u_dequeue.c70$_DFF_PN0_ CLK ) ( u_dequeue.c71$_DFF_PN0_ CLK ) ( u_dequeue.c72$_DFF_PN0_ CLK )
-      ( u_dequeue.c73$_DFF_PN0_ CLK ) ( u_dequeue.c74$_DFF_PN0_ CLK ) + USE CLOCK
+      ( u_dequeue.c73$_DFF_PN0_ CLK ) ( spare_dequeue_0_sdfrtp_1_0 CLK ) + USE CLOCK
       + ROUTED met1 ( 1601000 1701360 ) ( 1650000 * )
       NEW met2 ( 1650000 1701360 ) ( * 101360 ) M1M2_PR ;
     - hclk ( PIN hclk ) ( u_regs.request$_DFF_PN0_ CLK ) ( scan_lockup_0 GATE_N ) + USE CLOCK
@@ -239,7 +239,7 @@ NETS 43 ;
     - c70 ( u_dequeue.c70$_DFF_PN0_ Q ) ( u_dequeue.c71$_DFF_PN0_ SCD ) + USE SIGNAL ;
     - c71 ( u_dequeue.c71$_DFF_PN0_ Q ) ( u_dequeue.c72$_DFF_PN0_ SCD ) + USE SIGNAL ;
     - c72 ( u_dequeue.c72$_DFF_PN0_ Q ) ( u_dequeue.c73$_DFF_PN0_ SCD ) + USE SIGNAL ;
-    - c73 ( u_dequeue.c73$_DFF_PN0_ Q ) ( u_dequeue.c74$_DFF_PN0_ SCD ) + USE SIGNAL ;
-    - scan_out[7] ( PIN scan_out[7] ) ( u_dequeue.c74$_DFF_PN0_ Q ) + USE SIGNAL ;
+    - c73 ( u_dequeue.c73$_DFF_PN0_ Q ) ( spare_dequeue_0_sdfrtp_1_0 SCD ) + USE SIGNAL ;
+    - scan_out[7] ( PIN scan_out[7] ) ( spare_dequeue_0_sdfrtp_1_0 Q ) + USE SIGNAL ;
 END NETS
 END DESIGN
