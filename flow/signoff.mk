@@ -258,6 +258,14 @@ view-check-budgets:
 	$(PYTHON) scripts/liberty_ports.py --sdc $(call view_file,$(TOP).sdc) --arrivals $(SIGNOFF_OUT)/report.json \
 		$(call view_file,$(TOP)_$(SLOW_CORNER).lib) $(call view_file,$(TOP)_$(FAST_CORNER).lib)
 
+# Each hub input's window between hold at ff and setup at ss, by the mean
+# clock arrival and by the tree's end, from the views and the sign-off output
+.PHONY: hub-windows
+hub-windows:
+	$(call progress,hub input windows of the views)
+	$(PYTHON) scripts/hub_windows.py --views $(VIEWS) --signoff $(SIGNOFF_OUT) --platform $(PLATFORM) \
+		--work $(VIEWS_WORK)/windows --sta $(STA) | tee $(VIEWS_WORK)/hub_windows.txt
+
 # ----------------------------------------------------------------------------
 # Abstract against an earlier release's: outline, signal pins and their order
 # along each edge, and every supply strap of the earlier release. Extra met5
