@@ -23,6 +23,13 @@ repair_on_routes {
   repair_design_helper
 }
 
+# Route every net again once the repairs are done
+# The incremental updates after each repair keep the routes of the nets that
+# they did not touch, and left one gcell edge a track over the adjusted
+# capacity in runs 67 and 68, where the first route had ended with none.
+global_route -congestion_iterations 30 -verbose
+estimate_parasitics -global_routing
+
 # Repair antennas below the rule's ratios
 # The SRAM inputs carry an antenna gate area only in the run-time LEF, and the
 # margin covers what the global routes do not foretell of the final wires.
