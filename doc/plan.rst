@@ -1014,9 +1014,7 @@ Clock skew, library setup and uncertainty                    1.18
 Slack at 11.111 ns, before repair                            +2.9 to +3.4
 ============================================================ ==============
 
-After placement and the tree this leaves 1.5 ns or more, which covers the
-margin after the tree. The registers and their next-state functions stay as
-they are, so the merge with up to four operations in flight on one circuit,
+The registers and their next-state functions stay as they are, so the merge with up to four operations in flight on one circuit,
 the purge racing a dequeue within its slot and every bypass keep their cycle
 behaviour. The change is proved equivalent to release 1.1's module by the
 equivalence checker, and the pipeline model, whose rules are the cycle
@@ -1024,6 +1022,173 @@ behaviour, holds unchanged. The merge at R and the link-word select at L get
 the same treatment: the five sources of the merge are selected by one-hot
 terms decoded from the circuit compares, and the head and the purged frame's
 first cell share one select of the link word.
+
+The budget was not reached. Synthesis shares the two candidates' compares
+and subtractions again, with multiplexed inputs, which puts the forward
+select back in front of them (2.0 ns of select and 4.7 ns of compare on the
+worst path). Keeping the candidates apart by force cost 853 cells and was
+slower, because synthesis then built the sums as ripple chains of full
+adders where its ideal-clock estimate showed slack. The restructured module
+gains 0.2 to 0.7 ns on the loop's registers after the tree on the same
+floorplan (``d_decision`` +0.59 to +0.77 ns, ``l_head`` +0.30 to +0.46 ns,
+``splice_first`` +0.36 to +0.58 ns), and synthesis now keeps a late derate
+5% above the layout's as room for what layout loses.
+
+Register block and ingress
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register block's counters missed through logic depth. The occupancy
+count decoded the event's profile (about 3.3 ns with its repeaters) and then
+added a 12-bit delta as a ripple of full adders. The profile is now decoded
+in front of the event register, which was already there, so the count
+register sees only its adder, and the adder is split into two 6-bit halves
+with the upper half formed for either carry. The discard counters decoded a
+clearing write, tested 32 bits for all ones and then incremented all 32. The
+clear now applies after the sum, and a flag register per counter records that
+its lower 16 bits are all ones, so each half increments on its own. A value
+deposited into a counter by force must therefore not end in sixteen ones.
+Every counter event still lands in the cycle in which it did.
+
+The ingress circuit register took ``ci_valid`` and ``bw_ready``, which
+arrive 4.9 ns into the cycle, through the request-load logic into the load
+enable of all 27 request fields. The fields now copy the request slot in
+every cycle in which no request is held, and the enqueue engine reads them
+only while ``enq_req`` is high, so only ``enq_req`` still sees those ports.
+
+The free-list head misses through distance. ``list_head`` sits near the
+ingress, about 1,000 um from the link macros, and the link word reaches it
+through two gates and 13 repeaters after the falling edge. It keeps its RTL.
+
+Run 67 takes the three changes together with the wider channel and the
+synthesis derate. The classes, timed by ``make endpoint-slack`` at ss:
+
+============================================= ========== ========== ========== ==========
+Class                                         Run 64,    Run 67,    Run 64,    Run 67,
+                                              clock tree clock tree global     global
+                                                                    routing    routing
+============================================= ========== ========== ========== ==========
+Occupancy counters                            +0.203 ns  +0.631 ns  +1.073 ns  +0.763 ns
+Discard counters (start and mid)              +0.611 ns  +1.121 ns  +1.069 ns  +0.885 ns
+Context loop                                  +0.043 ns  +0.436 ns  -0.287 ns  +0.471 ns
+Free-list head                                +0.716 ns  +0.736 ns  +0.978 ns  +0.630 ns
+Ingress circuit register                      +0.854 ns  +2.936 ns  +1.149 ns  +2.720 ns
+Whole design                                  +0.043 ns  +0.436 ns  -0.287 ns  +0.471 ns
+============================================= ========== ========== ========== ==========
+
+Hub inputs in the block's models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip times the block by its models, which read each input pin at any
+slew up to the end of their tables (0.5 ns) and from either the mean clock
+arrival at the port registers or the end of the model's clock tree. The
+sign-off command and the flow time the same pins behind a ``buf_4`` from the
+mean arrival. Release 1.1's views, taken at 11.111 ns, give each hub input a
+window between hold at ff and setup at ss (``make hub-windows`` prints it for
+every bit):
+
+======================== ==== ================== ============== =======================================
+Inputs                   Bits Setup at ss,       Hold at ff,    What sets the tight side
+                              mean / tree end    mean / tree end
+======================== ==== ================== ============== =======================================
+``ci_valid``             1    -0.150 / -0.205 ns 0.262 / 0.227  4.80 ns of request logic to
+                                                                ``enq_circuit``, clocked 0.10 ns early
+``bw_ready``,            3    0.837 / 0.782 ns   0.180 / 0.144  request and read logic
+``co_ready``,                 and more           and more
+``br_req_ready``
+``br_rsp_data[*]``       72   2.804 / 2.748 ns   0.122 / 0.086  hold: the short path to the register,
+                                                                with only the flow's 0.1 ns target
+``ci_data[*]``,          74   3.040 / 2.985 ns   0.199 / 0.163  the same
+``ci_first``,
+``br_rsp_valid``
+======================== ==== ================== ============== =======================================
+
+Setup is tight only where an input feeds logic, and the RTL change to the
+ingress request above takes ``ci_valid`` off the 27 request fields. Hold is
+tight only on the inputs registered at the pin, whose setup room is nearly
+3 ns. The models read the pins 0.04 to 0.27 ns worse in setup than the flow
+and sign-off do (the slower pin edge and the tree's end), and hold repair
+stops at the flow's 0.1 ns target on estimated wires. So the flow's repair,
+and only the flow's, takes every hub input 0.3 ns tighter in setup and the
+inputs registered at the pin 0.1 ns tighter in hold. The inputs that feed
+logic keep the flow's hold target, because their delay cells would land on
+the net that the logic shares: given to all 150 inputs, it put 0.73 ns of
+delay cells on ``ci_valid``'s net. The sign-off command and the views read
+the budgets as the constraints set them.
+
+Floorplan and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+The die and core are release 1.1's, given to the floorplan script in place of
+being derived from the cells, so the met5 straps and the pins stand where
+release 1.1's do. The first run at 11.111 ns (run 64) derived its core from
+the cells as release 1.0 did, and it came out one site west of release 1.1's.
+
+At 11.111 ns global routing overflowed in the channel between the two table
+columns of the middle row (585 tracks in run 64, 913 in run 65 on release
+1.1's floorplan). The context pipeline sits half in the row channel and half
+in the south band, between the middle row's write ports, as in release 1.0,
+and its nets between the halves fill that channel's met2 tracks. The west
+table column therefore moves 40 um into the west band, which holds no pins
+and few cells, and the channel between the tables becomes 120 um wide. Run 66
+overflowed by 26 tracks with it, and run 67 by one.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 2.0 is a new base layer, so it carries spare cells for later
+metal-only changes. Changes are likely where release 1.x changed or was
+tight: the register block (ECO 1's reset values and revision, its counters),
+the context pipeline (the loop) and the hub staging (the port registers of
+ECO 1's hold fix). A cluster of spares serves a change within a few hundred
+um, so each of these units gets one cluster for about every 1,500 of its
+cells.
+
+================= ======== ========================================================
+Unit              Clusters Reason
+================= ======== ========================================================
+``u_regs``        12       18,000 cells over the row channel and the upper spine
+``u_enqueue``     2        the row channel's part and the south band's part
+``u_ingress``     2        the hub's write side, two staging slots
+``u_dequeue``     2        the hub's read side, two staging slots
+``u_freelist``    none     its 650 cells lie among the register block's clusters
+================= ======== ========================================================
+
+Each cluster holds 24 cells, enough for a small state machine change or a
+decode of a few terms: four ``nand2_1``, four ``nor2_1``, two ``and2_1``, two
+``or2_1``, four ``inv_2``, two ``buf_2``, two ``mux2_1``, two ``xor2_1`` and
+two ``sdfrtp_1`` scan flops, with one ``conb_1`` whose low output ties every
+input (its high output holds the flops' reset off). Outputs are left open.
+That is 432 cells, 1.6% of the synthesized cells, and 18 tie cells. They are
+added after the scan chains are stitched, at the placed cell nearest each
+cluster's centre, so no spare flop joins a chain, and the detailed placer
+legalizes them. The spare flops are clocked by ``clk`` from their cluster, so
+the clock tree reaches them, and every other spare is held from later
+repair. They stay in every check of the sign-off command, and the layout
+checks fail if one of them joins a chain.
+
+Power grid and electromigration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The technology LEF gives its current limits at 90 C, and the block runs at
+up to 100 C. By Black's equation, with a current exponent of 2 and an
+activation energy of 0.9 eV, the upper end for aluminium-copper lines, the
+same lifetime at 100 C allows exp(-(0.9 eV / 2k)(1/363.15 K - 1/373.15 K)) =
+0.68 of the current at 90 C. A further 25% covers what the analysis only
+estimates: one workload, the SRAMs' typical-only views and their power scaled
+to 90 MHz. Every item of the supply grid is therefore held to 0.68 / 1.25 =
+54% of the LEF's limit, with the straps held at their pins and with the
+straps fed only at their ends.
+
+In release 1.1 the two via4 cuts where a 3.2 um met5 strap crosses an SRAM's
+1.74 um met4 ring side carry 94.4% of the limit fed at the ends, and about
+104% at 90 MHz. Only one column of two cuts fits across the ring side. The
+core straps are the block's supply pins and stay as they are, so a met5 patch
+16 um tall runs along the ring side at each crossing, with a column of four
+cuts above and below the strap's own two. pdngen cuts its straps around any
+other met5 that it finds, so the patches and their vias are added after the
+grid is built (``flow/pdn_ring_vias.tcl``). The patches are not pins, and the
+abstract comparison with release 1.1 lists them as the extra met5 over the
+macros that the outline allows.
 
 Size by unit
 ------------
