@@ -451,8 +451,6 @@ module cqm_regs #(
         logic [11:0] occupancy_next;
         logic        start_step;
         logic        mid_step;
-        logic        start_low_full;
-        logic        mid_low_full;
         logic        start_full;
         logic        mid_full;
         logic        start_increment;
@@ -462,8 +460,6 @@ module cqm_regs #(
         logic [31:0] start_next;
         logic [31:0] mid_next;
         logic [31:0] purged_next;
-        logic        start_low_full_next;
-        logic        mid_low_full_next;
         logic [9:0]  early_value;
         logic [9:0]  early_clp1_value;
         logic [9:0]  limit_value;
@@ -486,14 +482,13 @@ module cqm_regs #(
         assign occupancy_high_carry = occupancy_value[11:6] + occupancy_step[11:6] + 6'd1;
         assign occupancy_next = {occupancy_low[6] ? occupancy_high_carry : occupancy_high, occupancy_low[5:0]};
 
-        // Count discards, saturating at all ones. A register flags a lower
-        // half of all ones, so that each 16-bit half increments on its own.
-        // A value deposited into a counter must therefore not end in sixteen
-        // ones.
+        // Count discards, saturating at all ones. The upper half takes the
+        // lower half's carry from an all-ones test that runs beside the lower
+        // increment, so neither waits for a 32-bit carry chain.
         assign start_step = event_hit[p] & event_start;
         assign mid_step = event_hit[p] & event_mid;
-        assign start_full = start_low_full & (&start_value[31:16]);
-        assign mid_full = mid_low_full & (&mid_value[31:16]);
+        assign start_full = &start_value;
+        assign mid_full = &mid_value;
         assign start_increment = start_step & !start_full;
         assign mid_increment = mid_step & !mid_full;
         assign purged_step = event_hit[p] ? event_purged : 11'd0;
@@ -504,23 +499,17 @@ module cqm_regs #(
         always_comb begin
             if (start_clear[p]) begin
                 start_next = {31'd0, start_step};
-                start_low_full_next = 1'b0;
             end else if (start_increment) begin
-                start_next = {start_value[31:16] + {15'd0, start_low_full}, start_value[15:0] + 16'd1};
-                start_low_full_next = start_value[15:0] == 16'hFFFE;
+                start_next = {start_value[31:16] + {15'd0, &start_value[15:0]}, start_value[15:0] + 16'd1};
             end else begin
                 start_next = start_value;
-                start_low_full_next = start_low_full;
             end
             if (mid_clear[p]) begin
                 mid_next = {31'd0, mid_step};
-                mid_low_full_next = 1'b0;
             end else if (mid_increment) begin
-                mid_next = {mid_value[31:16] + {15'd0, mid_low_full}, mid_value[15:0] + 16'd1};
-                mid_low_full_next = mid_value[15:0] == 16'hFFFE;
+                mid_next = {mid_value[31:16] + {15'd0, &mid_value[15:0]}, mid_value[15:0] + 16'd1};
             end else begin
                 mid_next = mid_value;
-                mid_low_full_next = mid_low_full;
             end
             if (purged_clear[p]) begin
                 purged_next = {21'd0, purged_step};
@@ -550,8 +539,6 @@ module cqm_regs #(
                 start_value <= 32'd0;
                 mid_value <= 32'd0;
                 purged_value <= 32'd0;
-                start_low_full <= 1'b0;
-                mid_low_full <= 1'b0;
             end else begin
                 if (bank_write[p] & (access_address[1:0] == 2'd0)) begin
                     early_value <= access_data[9:0];
@@ -566,8 +553,6 @@ module cqm_regs #(
                 start_value <= start_next;
                 mid_value <= mid_next;
                 purged_value <= purged_next;
-                start_low_full <= start_low_full_next;
-                mid_low_full <= mid_low_full_next;
             end
         end
 
