@@ -15,6 +15,9 @@ set units {
 }
 
 # Cells of one cluster
+# The register block's clusters hold a set-type flop, so that a reset value
+# can change as ECO 1's did, and the hub staging's a delay cell for hold, as
+# ECO 1's port fix used.
 set cluster_cells {
   nand2_1  4
   nor2_1   4
@@ -25,6 +28,11 @@ set cluster_cells {
   mux2_1   2
   xor2_1   2
   sdfrtp_1 2
+}
+set unit_cells {
+  regs     {sdfstp_1 1}
+  ingress  {dlygate4sd1_1 1}
+  dequeue  {dlygate4sd1_1 1}
 }
 set tie_master [$db findMaster sky130_fd_sc_hd__conb_1]
 
@@ -154,8 +162,12 @@ foreach {unit clusters} $units {
     [$tie findITerm HI] connect $high
     set cells [list $tie]
 
-    # Add the cells, every input tied low and the flops' reset high
-    foreach {kind number} $cluster_cells {
+    # Add the cells, every input tied low and the flops' reset and set high
+    set kinds $cluster_cells
+    if {[dict exists $unit_cells $unit]} {
+      lappend kinds {*}[dict get $unit_cells $unit]
+    }
+    foreach {kind number} $kinds {
       set master [$db findMaster sky130_fd_sc_hd__$kind]
       for {set n 0} {$n < $number} {incr n} {
         set inst [odb::dbInst_create $block $master spare_${cluster}_${kind}_$n]
@@ -165,7 +177,8 @@ foreach {unit clusters} $units {
           }
           switch [[$iterm getMTerm] getName] {
             CLK     { $iterm connect $clock_net }
-            RESET_B { $iterm connect $high }
+            RESET_B -
+            SET_B   { $iterm connect $high }
             default { $iterm connect $low }
           }
         }
