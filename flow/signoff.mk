@@ -22,7 +22,8 @@ corner_libs = $(PLATFORM)/lib/sky130_fd_sc_hd__$1.lib $(SRAM_LIBS)
 # Build to the GDS, sign off, and run the project's own checks of the final
 # layout. Every part runs even when an earlier one fails, and the summary gives
 # one line for each.
-SIGNOFF_PARTS = signoff-build signoff-command final-check scan-shift-final reset-xcheck clock-tree sram-pin-slew em
+SIGNOFF_PARTS = signoff-build signoff-command final-check scan-shift-final reset-xcheck clock-tree sram-pin-slew \
+	sram-read-estimate em
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/summary.txt; \
@@ -86,6 +87,20 @@ sram-pin-slew:
 	$(call sram_pin_slew,$(FAST_CORNER))
 	$(PYTHON) scripts/sram_pin_slew.py --tables $(FINAL_CHECKS)/sram_pin_slew_$(SLOW_CORNER).tsv $(FINAL_CHECKS)/sram_pin_slew_$(FAST_CORNER).tsv \
 		--libs $(SRAM_LIBS) --kit-libs $(SRAM_KIT_LIBS) --sdc constraints/$(TOP).sdc | tee $(FINAL_CHECKS)/sram_pin_slew.txt
+
+# Setup at ss with the SRAMs read at the plan's slow-corner estimate, 2.1
+# times their typical view, where sign-off derates that view by 10% only
+SRAM_ESTIMATE_DERATE ?= 2.1
+
+.PHONY: sram-read-estimate
+sram-read-estimate:
+	$(call progress,setup at ss with the SRAM reads at the plan's estimate)
+	@mkdir -p $(FINAL_CHECKS)
+	ESTIMATE_LIBS="$(call corner_libs,$(SLOW_CORNER))" ESTIMATE_NETLIST=$(RESULTS)/6_final.v \
+	ESTIMATE_SPEF=$(PARASITICS)/$(SLOW_CORNER).spef ESTIMATE_SDC=constraints/func.sdc ESTIMATE_DERATE=$(SRAM_ESTIMATE_DERATE) \
+	$(STA) -no_init -no_splash -exit flow/sram_estimate.tcl > $(FINAL_CHECKS)/sram_estimate.log 2>&1 \
+		|| { grep -h '^sram_estimate:' $(FINAL_CHECKS)/sram_estimate.log; tail -n 5 $(FINAL_CHECKS)/sram_estimate.log; exit 1; }
+	@grep -h '^sram_estimate:' $(FINAL_CHECKS)/sram_estimate.log
 
 # ----------------------------------------------------------------------------
 # Hand-off views
