@@ -265,3 +265,76 @@ section Speed grade 2.0).
      - The margins are taken over every run on record, release 1.0's tables
        and 2.0's runs together.
      - ``make signoff-margins`` on 2.0's final run.
+
+Review of the 2.0 changes
+-------------------------
+
+The plan's section Speed grade 2.0, with the changes it describes, was then
+reviewed against the requirements and the 90 MHz limits alone, in the same
+way. Of six findings, three were fixed, two held on the layout, and one was
+a wording fault of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - A clearing write and a partial-discard event for the same profile land
+       in one cycle. If the clear were applied after the sum, the count would
+       read 0 where release 1.1 reads 1.
+     - Serious
+     - None needed in the RTL: the clear selects the event's own count in
+       place of the sum, as release 1.1 does. The plan's wording was
+       corrected.
+     - ``registers``, a discard swept against a clear of its counter over 16
+       cycle offsets.
+   * - 19
+     - At 11.111 ns the half cycle from SRAM read data to the R and L
+       registers is 3.61 ns with the plan's 1.1 ns slow-corner read, while
+       sign-off reads the typical view with a 10% derate (0.58 ns). The link
+       memory's paths to ``l_head`` and ``splice_first`` could miss by the
+       plan's estimate while sign-off passes.
+     - Serious
+     - The 3.61 ns budget is stated, and a check of the project's own times
+       the final layout with the SRAMs at 2.1 times their typical view.
+     - ``make sram-read-estimate`` in ``make signoff`` (run 69's layout:
+       +0.219 ns).
+   * - 20
+     - A saturation test forces a discard counter to all ones. Its lower
+       half's flag register, which the force does not touch, stays 0, and the
+       next discard gives 0xFFFF_0000.
+     - Moderate
+     - The flag register is taken out; the upper half takes the lower half's
+       carry from an all-ones test beside the lower increment.
+     - The discard counter bench, which forces counters near all ones.
+   * - 21
+     - The 120 um channel takes 40 um from the west band, where each queue
+       table's write port puts its clock, select and address pins with their
+       drivers, half the 80 um that the keep-out rule asked for.
+     - Moderate
+     - The plan states the 40 um band and what it holds, and the layout check
+       allows 40 um at the west edge alone. The patches over the west
+       column's rings lie over the macros.
+     - The sign-off command's routing, antenna and DRC checks, and
+       ``make lef-compare`` against release 1.1.
+   * - 22
+     - ECO 1's reset-value change repeated on 2.0 as a metal-only change
+       finds only reset-type spare flops, and its port hold fix finds no
+       delay cell in the hub staging clusters.
+     - Moderate
+     - Each register block cluster adds an ``sdfstp_1`` and each hub staging
+       cluster a ``dlygate4sd1_1``.
+     - The spare cell list of the final layout.
+   * - 23
+     - Run 67's loop is at +0.436 ns after the tree, under the 1.65 ns margin
+       after the tree, and the plan did not say which margin judges closure.
+     - Moderate
+     - Closure is judged at the global routing margins and at sign-off, over
+       every run on record with 2.0's runs added; the margins after the tree
+       guide the work.
+     - ``make signoff-margins`` on 2.0's final run.

@@ -1043,11 +1043,16 @@ added a 12-bit delta as a ripple of full adders. The profile is now decoded
 in front of the event register, which was already there, so the count
 register sees only its adder, and the adder is split into two 6-bit halves
 with the upper half formed for either carry. The discard counters decoded a
-clearing write, tested 32 bits for all ones and then incremented all 32. The
-clear now applies after the sum, and a flag register per counter records that
-its lower 16 bits are all ones, so each half increments on its own. A value
-deposited into a counter by force must therefore not end in sixteen ones.
-Every counter event still lands in the cycle in which it did.
+clearing write, tested 32 bits for all ones and then incremented all 32. A
+clearing write now selects the event's own count (0 or 1) in place of the
+sum, so the adders start from the registers alone and a count in the cycle of
+the clear is still kept. The upper half takes the lower half's carry from an
+all-ones test that runs beside the lower increment. Every counter event
+still lands in the cycle in which it did, and the counters hold no state
+beyond their count. A first version kept the lower half's all-ones test in a
+flag register. The review of this section showed that a value forced into a
+counter, as a saturation test does, left the flag stale and broke saturation,
+so the flag was taken out.
 
 The ingress circuit register took ``ci_valid`` and ``bw_ready``, which
 arrive 4.9 ns into the cycle, through the request-load logic into the load
@@ -1058,6 +1063,20 @@ only while ``enq_req`` is high, so only ``enq_req`` still sees those ports.
 The free-list head misses through distance. ``list_head`` sits near the
 ingress, about 1,000 um from the link macros, and the link word reaches it
 through two gates and 13 repeaters after the falling edge. It keeps its RTL.
+
+The half cycle from an SRAM's read data to the R and L registers and to
+``list_head`` shrinks with the period. With the plan's slow-corner read of
+1.1 ns (see Sizes and margins) it is (5.556 - 0.37 - 0.3 - 1.1) / 1.05 =
+3.61 ns at 11.111 ns, against 4.1 ns at 12.195 ns. Sign-off reads the
+SRAMs' typical view with a 10% derate, about 0.58 ns, so its slack on these
+paths is 0.5 ns better than the plan's. ``make sram-read-estimate``, a part of
+``make signoff``, therefore times the final layout at ss with the SRAMs'
+late derate at 2.1, the kit cells' own ratio of slow to typical, and fails
+below 0.
+
+Closure is judged where the flow deliverables judge it: at the margins after
+global routing and at sign-off. The margins after the tree guide the work
+before routing and do not bar a run.
 
 Run 67 takes the three changes together with the wider channel and the
 synthesis derate. The classes, timed by ``make endpoint-slack`` at ss:
@@ -1128,9 +1147,21 @@ columns of the middle row (585 tracks in run 64, 913 in run 65 on release
 1.1's floorplan). The context pipeline sits half in the row channel and half
 in the south band, between the middle row's write ports, as in release 1.0,
 and its nets between the halves fill that channel's met2 tracks. The west
-table column therefore moves 40 um into the west band, which holds no pins
-and few cells, and the channel between the tables becomes 120 um wide. Run 66
-overflowed by 26 tracks with it, and run 67 by one.
+table column therefore moves 40 um into the west band, and the channel
+between the tables becomes 120 um wide. The west band holds no block pins
+and few cells, but the west face of each queue table carries its write port's
+clock, select and address pins (22 pins on each table) with the address
+drivers held beside them. At 40 um it keeps room for those drivers and their
+wires, and the layout check's keep-out rule allows 40 um there and 80 um
+everywhere else. The routing, antenna and DRC checks of the sign-off command
+judge the band. The met5 patches over the west column's rings move with it,
+and lie over the macros as the abstract comparison allows. Run 66 overflowed
+by 26 tracks with the wider channel, and run 67 by one.
+
+That track came from the repairs after global routing. The first route ended
+with none, and the incremental updates after each repair kept the routes of
+the nets that they did not touch. The flow therefore routes every net again
+once the repairs are done, and run 69 ends global routing with no overflow.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1157,8 +1188,17 @@ Each cluster holds 24 cells, enough for a small state machine change or a
 decode of a few terms: four ``nand2_1``, four ``nor2_1``, two ``and2_1``, two
 ``or2_1``, four ``inv_2``, two ``buf_2``, two ``mux2_1``, two ``xor2_1`` and
 two ``sdfrtp_1`` scan flops, with one ``conb_1`` whose low output ties every
-input (its high output holds the flops' reset off). Outputs are left open.
-That is 432 cells, 1.6% of the synthesized cells, and 18 tie cells. They are
+input (its high output holds the flops' reset and set off). Each register
+block cluster adds an ``sdfstp_1``, a set-type flop for a reset value that
+changes to 1, and each hub staging cluster a ``dlygate4sd1_1`` for a port's
+hold, the cells that ECO 1 used. Outputs are left open. That is 448 cells,
+1.7% of the synthesized cells, and 18 tie cells.
+
+The spares serve a change that adds logic beside a register: a reset value
+(a spare ``sdfstp_1`` takes the bit's data and clock-gate nets and its old
+flop's output net), a decode term, or a delay cell before a port register. A
+spare flop joins no scan chain, so a bit moved onto one drops out of scan,
+and a change to a clock-gated bank must take that bank's gated clock net. They are
 added after the scan chains are stitched, at the placed cell nearest each
 cluster's centre, so no spare flop joins a chain, and the detailed placer
 legalizes them. The spare flops are clocked by ``clk`` from their cluster, so
