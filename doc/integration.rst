@@ -5,36 +5,39 @@ The cell queue manager is delivered as one hard block, ``cqm``, with eight
 sky130 SRAM macros inside it. It is instantiated once, between the line-side
 cell hub and the uplink scheduler. Its ports and registers are specified in
 *Cell queue manager interface*. The block is built with 24 profiles, and its
-RTL takes no parameter at the chip level. These notes describe release 1.1,
-the layout of ECO 1 on release 1.0 (run 60, see the README). The figures come
-from run 60, or from run 54, release 1.0's closure run, where ECO 1 left them
-as they were, unless a row says otherwise.
+RTL takes no parameter at the chip level. These notes describe release 2.0,
+the 90 MHz speed grade, built on main (run 71, see the README), unless a row
+says otherwise.
 
-Release 1.1
+Release 2.0
 -----------
 
-ECO 1 changes the block in place: the outline, pins, pin order, clock trees,
-supply grid and scan chains are those of release 1.0, and every other cell
-stands where it stood. For the chip it changes these:
+Release 2.0 takes release 1.1's place in the chip at 90 MHz. For the chip it
+changes these:
 
 ================== ====================================================================
-Item               Release 1.1 against release 1.0
+Item               Release 2.0 against release 1.1
 ================== ====================================================================
-Revision           ``INFO[31:20]`` reads 1; release 1.0 reads 0
-Reset values       Profile 0's ``EARLY``, ``EARLY_CLP1`` and ``LIMIT`` reset to 48, 32
-                   and 64, so that every circuit queues cells after initialization
-                   before software writes a profile; release 1.0 resets them to 0 and
-                   discards every cell until software writes one
-Port timing        Hub input hold at ff is met by 0.086 ns or more from either reading
-                   of the models (release 1.0: 0.035 ns, and -0.001 ns from the tree's
-                   end); every other port figure is within 1 ps of release 1.0
-Views              Take release 1.1's views from ``make views``; ``make views-1.0``
-                   still writes release 1.0's
+Core clock         ``clk`` at 90 MHz (11.111 ns); release 1.1 runs at 82 MHz
+Throughput         12.86 million cells a second each way; 11.71 in release 1.1
+Function           Unchanged: the same register map and revision (``INFO[31:20]``
+                   reads 1), the same reset values and the same cycle timing at
+                   every port
+Outline, pins      Unchanged: the same die and core, signal pins, layers and pin
+                   order, and the same met5 supply straps, which ``make lef-compare``
+                   checks against release 1.1's abstract
+Port timing        The same budgets in ns, now against 11.111 ns; the models meet
+                   every budget at both corners by both readings (see Port timing)
+Power              91.4 mW on the sustained workload at 90 MHz (82.9 mW at 82 MHz)
+Spare cells        466 spare cells in 18 clusters for later metal-only changes
+                   (see Spare cells)
+Views              Take release 2.0's views from ``make views`` on main; releases
+                   1.0 and 1.1 rebuild from their release commits
 ================== ====================================================================
 
-Software written for release 1.0 runs unchanged, since it writes its
-thresholds before it sends traffic. A test that expects cells to be discarded
-before any profile is written now sees them queued on profile 0.
+Software written for release 1.1 runs unchanged. The block can't tell its
+speed grade, and both grades read revision 1, so the chip tells the grades
+apart.
 
 Outline and pins
 ----------------
@@ -65,7 +68,7 @@ Clocks and resets
 ============= ============ ===========================================================
 Port          Frequency    Rule
 ============= ============ ===========================================================
-``clk``       82 MHz       Core clock, which also clocks the hub and scheduler ports
+``clk``       90 MHz       Core clock, which also clocks the hub and scheduler ports
 ``hclk``      50 MHz       AHB clock, asynchronous to ``clk`` in function
 ``rst_n``     asynchronous Asserted at any time, and its release is synchronized
                            to ``clk`` in two cycles inside the block
@@ -112,18 +115,18 @@ output load of 20 fF. Every port is registered inside the block.
 ============================================== ============= ========= ==========
 Ports                                          Outside delay Period    Inside
 ============================================== ============= ========= ==========
-Hub buses (``bw_``, ``br_``, ``ci_``, ``co_``) 4.9 ns        12.195 ns 6.925 ns
-Scheduler (``sch_``)                           6.1 ns        12.195 ns 5.725 ns
+Hub buses (``bw_``, ``br_``, ``ci_``, ``co_``) 4.9 ns        11.111 ns 5.841 ns
+Scheduler (``sch_``)                           6.1 ns        11.111 ns 4.641 ns
 AHB-Lite (``h*``, ``irq``)                     9.0 ns        20 ns     10.4 ns
-Scan ports in function                         4.9 ns        12.195 ns 6.925 ns
+Scan ports in function                         4.9 ns        11.111 ns 5.841 ns
 Every port in scan shift                       20 ns         50 ns     29.63 ns
 ============================================== ============= ========= ==========
 
 Inside is the period less the outside delay and the uncertainty (0.37 ns for
-``clk``, 0.6 ns for ``hclk``). The port registers' clock arrives 4.03 ns after
-``clk`` at the block's pin at ss (1.49 ns at ff), and 1.89 ns after ``hclk``
-(0.72 ns at ff). Port register skew is at most 0.186 ns on ``clk`` and
-0.006 ns on ``hclk``. These figures are the same in both releases.
+``clk``, 0.6 ns for ``hclk``). The port registers' clock arrives 3.84 ns after
+``clk`` at the block's pin at ss (1.41 ns at ff), and 1.94 ns after ``hclk``
+(0.73 ns at ff). Port register skew is at most 0.244 ns on ``clk`` and
+0.011 ns on ``hclk`` (release 1.1: 4.03 and 1.89 ns, 0.186 and 0.006 ns).
 
 ``make views-check`` reads the timing models back and compares their port
 timing with these budgets. Setup and clock-to-output are the models' worst
@@ -140,109 +143,108 @@ the port registers:
   knows only the models can do (the tree-end reading).
 
 ``make views-check`` fails where either reading is below 0. The table gives
-the margin of the worst port of each group by both readings, for release 1.0
-(run 57's views) and release 1.1 (run 60's views). Every figure of release 1.1
-is 0 or more by both readings, while release 1.0's views fail the check at
-hub input hold at ff by the tree-end reading.
+the margin of the worst port of each group by both readings, for release 1.1
+at 12.195 ns (run 60's views) and release 2.0 at 11.111 ns (run 71's views).
+Every figure of release 2.0 is 0 or more by both readings.
 
 .. list-table:: Model port timing margins against the budgets, mean reading / tree-end reading (ns)
    :header-rows: 1
 
    * - Ports and check
-     - 1.0 at ss
      - 1.1 at ss
-     - 1.0 at ff
+     - 2.0 at ss
      - 1.1 at ff
+     - 2.0 at ff
    * - Hub inputs, setup
      - 0.934 / 0.879
-     - 0.934 / 0.879
+     - 1.367 / 1.277
      - 5.155 / 5.115
-     - 5.155 / 5.115
+     - 4.362 / 4.340
    * - Hub inputs, hold
-     - 0.306 / 0.206
      - 0.586 / 0.486
-     - **0.035 / -0.001**
+     - 0.500 / 0.303
      - 0.122 / 0.086
+     - 0.094 / 0.027
    * - Hub outputs, clock to output
      - 4.314 / 4.214
-     - 4.314 / 4.214
+     - 3.390 / 3.193
      - 6.030 / 5.995
-     - 6.030 / 5.995
+     - 4.995 / 4.928
    * - Hub outputs, minimum
      - 0.695 / 0.650
-     - 0.695 / 0.650
+     - 0.608 / 0.529
      - 0.207 / 0.171
-     - 0.207 / 0.171
+     - 0.208 / 0.189
    * - Scheduler inputs, setup
      - 1.285 / 1.229
-     - 1.285 / 1.229
+     - 0.657 / 0.567
      - 4.268 / 4.229
-     - 4.268 / 4.229
+     - 3.252 / 3.230
    * - Scheduler inputs, hold
      - 0.861 / 0.761
-     - 0.861 / 0.761
+     - 1.185 / 0.987
      - 0.239 / 0.203
-     - 0.239 / 0.203
+     - 0.389 / 0.322
    * - Scheduler outputs, clock to output
      - 2.567 / 2.467
-     - 2.567 / 2.467
+     - 1.469 / 1.272
      - 4.659 / 4.624
-     - 4.659 / 4.624
+     - 3.561 / 3.494
    * - Scheduler outputs, minimum
      - 0.855 / 0.810
-     - 0.855 / 0.810
+     - 1.696 / 1.617
      - 0.230 / 0.193
-     - 0.230 / 0.193
+     - 0.577 / 0.557
    * - AHB inputs, setup
      - 6.083 / 6.116
-     - 6.083 / 6.116
+     - 7.178 / 7.167
      - 9.105 / 9.124
-     - 9.105 / 9.124
+     - 9.295 / 9.292
    * - AHB inputs, hold
      - 0.411 / 0.466
-     - 0.411 / 0.466
+     - 0.325 / 0.450
      - 0.093 / 0.100
-     - 0.093 / 0.100
+     - 0.068 / 0.100
    * - AHB outputs, clock to output
      - 8.852 / 8.907
-     - 8.852 / 8.907
+     - 8.862 / 8.988
      - 9.912 / 9.919
-     - 9.912 / 9.919
+     - 9.910 / 9.942
    * - AHB outputs, minimum
      - 0.788 / 0.832
-     - 0.788 / 0.832
+     - 0.857 / 0.856
      - 0.212 / 0.235
-     - 0.212 / 0.235
+     - 0.241 / 0.241
    * - Scan inputs in function, setup
      - 3.410 / 3.354
-     - 3.410 / 3.354
+     - 2.808 / 2.719
      - 5.645 / 5.605
-     - 5.645 / 5.605
+     - 4.717 / 4.695
    * - Scan inputs in function, hold
      - 0.616 / 0.516
-     - 0.616 / 0.516
+     - 0.759 / 0.562
      - 0.158 / 0.122
-     - 0.158 / 0.122
+     - 0.243 / 0.177
    * - Scan outputs in function, clock to output
      - 3.713 / 3.613
-     - 3.713 / 3.613
+     - 2.831 / 2.634
      - 5.796 / 5.760
-     - 5.796 / 5.760
+     - 4.799 / 4.732
    * - Scan outputs in function, minimum
      - 1.978 / 1.934
-     - 1.978 / 1.934
+     - 1.720 / 1.641
      - 0.605 / 0.569
-     - 0.605 / 0.569
+     - 0.522 / 0.502
 
-In release 1.0 the thinnest margin was hub input hold at ff on
-``br_rsp_data[47]``, whose register is clocked 0.146 ns after the mean
-arrival and had only a small buffer in front of it. Release 1.1 adds a delay
-cell there, which takes that port from -0.001 to +0.114 ns by the tree-end
-reading at ff (+0.550 ns at ss). The worst hub input is now
-``br_rsp_data[66]``. The block's hold slack at ff over all endpoints rose from
-+0.032 to +0.093 ns. The 18 AHB inputs that the block does not read have no
-arc in the models, and ``scan_in[0]`` is timed against ``hclk``, because
-chain 0 starts with the ``hclk`` flops.
+The hub inputs of release 2.0 are repaired 0.3 ns tighter in setup than
+their budget, and those registered at the pin 0.1 ns tighter in hold, in the
+flow only (*Cell queue manager plan*, section Speed grade 2.0). Their
+thinnest figure is hold at ff on ``ci_data[36]``, +0.094 ns by the mean
+reading and +0.027 ns from the tree's end. ``make hub-windows`` prints each
+hub input's window between hold at ff and setup at ss by both readings. The
+18 AHB inputs that the block does not read have no arc in the models, and
+``scan_in[0]`` is timed against ``hclk``, because chain 0 starts with the
+``hclk`` flops.
 
 Power
 -----
@@ -258,86 +260,87 @@ Supply       Layer Shapes
 Inside the block the met5 straps join met4 strap pairs over the middle of each
 macro column, at both ends of the core and in each macro channel, and the
 met4 straps join the met1 rails of the cell rows. The SRAMs' met4 rings join
-the met5 straps directly.
+the met5 straps directly. Where a strap crosses a ring side, a met5 patch
+16 um tall runs along the ring side with four via4 cuts above and below the
+strap's own two. The patches lie inside the block over the macros and are
+not pins.
 
 The chip must join every met5 strap of both supplies. The block is signed off
 against the specification's 3% static drop per rail with its met5 straps held
-at the supply (ideal sources on all 33 shapes), taking 4 mW for each SRAM. Run
-60 measures 0.318% (5.72 mV) on ``VDD`` under those conditions, as run 54
-did, and run 54 measures 0.276% (4.97 mV) on ``VSS``. ``make em`` solves the
-grid again at 1.95 V and 100 C with the workload's activity and 4 mW more for
-each SRAM (99.0 mW), once with the straps held and once fed only at their west
-and east ends. Fed at the ends, the worst drop is 16.5 mV on ``VDD`` (0.85% of
-1.95 V) against 6.5 mV with the straps held. The block therefore takes at most
-about 0.85% of a chip's 3% per rail, and leaves the rest to the chip's grid,
+at the supply (ideal sources on all 33 shapes), taking 4.4 mW for each SRAM.
+Run 71 measures 0.376% (6.77 mV). ``make em`` solves the grid again at 1.95 V
+and 100 C with the workload's activity and 4.4 mW more for each SRAM
+(109.0 mW), once with the straps held and once fed only at their west and
+east ends. Fed at the ends, the worst drop is 15.8 mV on ``VSS`` (0.81% of
+1.95 V) against 7.7 mV with the straps held. The block therefore takes at most
+about 0.81% of a chip's 3% per rail, and leaves the rest to the chip's grid,
 if the chip joins every strap at both ends.
 
 Electromigration
 ~~~~~~~~~~~~~~~~
 
-Electromigration of the supply grid and of the signal wires was analyzed on
-release 1.1's layout with ``make eco-em`` (``make em`` for release 1.0, which
-gives the same figures to within 1%), against the current limits of the
-technology LEF, which are stated at 90 C. Every figure is within its limit.
+``make em`` analyzed the supply grid and the signal wires of run 71's layout
+against the current limits of the technology LEF, which are stated at 90 C.
+The plan holds every supply grid item to 54% of those limits: 0.68 for the
+derating to 100 C by Black's equation (activation energy 0.9 eV, current
+exponent 2), and 25% more for what the analysis estimates.
 
-.. list-table:: Worst currents against the limits (run 60's layout, ``make eco-em``)
+.. list-table:: Worst currents against the limits (run 71's layout, ``make em``)
    :header-rows: 1
 
    * - Item
-     - Current
-     - Density
+     - Straps held
+     - Fed at the ends
      - Limit
-     - Used
-   * - met1 rail, worst segment, fed at the ends
-     - 0.101 mA
-     - 0.210 mA/um
+   * - met1 rail, worst segment
+     - 8.1%
+     - 8.8%
      - 2.8 mA/um
-     - 7.5%
-   * - met1 rail in the longest span between straps (763 um)
-     - 0.096 mA
-     - 0.199 mA/um
-     - 2.8 mA/um
-     - 7.1%
    * - Single-cut via from a rail towards the straps
-     - 0.132 mA
-     - 0.132 mA a cut
+     - **55.7%**
+     - 50.8%
      - 0.29 mA a cut
-     - 45.6%
-   * - met4 strap, fed at the ends
-     - 1.16 mA
-     - 0.724 mA/um
+   * - via2 in that stack
+     - 33.6%
+     - 30.7%
+     - 0.48 mA a cut
+   * - met4 strap
+     - 9.6%
+     - 10.0%
      - 6.8 mA/um
-     - 10.6%
-   * - met5 strap, fed at the ends
-     - 5.25 mA
-     - 1.64 mA/um
-     - 10.17 mA/um
-     - 16.1%
-   * - SRAM ring on met4, fed at the ends
-     - 6.55 mA
-     - 3.76 mA/um
-     - 6.8 mA/um
-     - 55.3%
-   * - via4 onto an SRAM ring, fed at the ends
-     - 4.70 mA
-     - 2.35 mA a cut
+   * - via4 of the core grid
+     - 24.9%
+     - 17.5%
      - 2.49 mA a cut
-     - 94.4%
-   * - Signal net, RMS bound, ``clknet_7_5_0_clk``
-     - 0.620 mA
+   * - met5 strap
+     - 0.0%
+     - 23.6%
+     - 10.17 mA/um
+   * - SRAM ring on met4
+     - 19.9%
+     - **72.5%**
+     - 6.8 mA/um
+   * - via4 onto an SRAM ring
+     - 20.2%
+     - **59.3%**
+     - 2.49 mA a cut
+   * - Signal net, RMS bound, ``clknet_0_u_regs__00011_``
+     - 73.8%
      -
      - 0.854 mA
-     - 72.6%
 
-The worst met1 rail segment lies on ``VSS`` at y = 32.64 um beside the strap
-at x = 1,198 um. The signal bound takes each net's whole charge through every
-segment, as a triangular pulse as long as its driver's fastest slew, at a
-transition every half period, against the lowest limit of a default-width
-wire. These were not analyzed: derating from 90 C to 100 C, which the kit does
-not give (the grid's tightest margin is the single-cut via at 2.2 times its
-current), the SRAMs' own rings and grid, which the solver ties to their
-sides (so the via4 figure at the ring is overstated), vias on signal nets and
-peak currents, for which the LEF gives no limit, and glitches.
+The via4 onto the rings, 94.4% of the limit fed at the ends in release 1.1
+and about 104% at 90 MHz, is now at most 59.3%. Three items are over the 54%
+that the plan holds the grid to, all within the LEF's 90 C limits: the
+single-cut via from a met1 rail in the south band at x = 1,198 um (55.7%), and,
+with the straps fed only at their ends, the west side of the north queue
+table's ring at x = 59 um (72.5%, above the 68% that the 100 C derating
+allows) and its via4 (59.3%). That ring lies 43 um from the straps' west
+ends, and its patches let it carry current between straps, so a chip that
+feeds the straps at their west ends puts that current through it. The
+solver ties the SRAMs' pins to their ring sides, so the ring figures are
+overstated, but they are not analyzed further. Signal vias and peak
+currents have no limit in the LEF and are not analyzed.
 
 Test
 ----
@@ -347,8 +350,8 @@ Item              Value
 ================= ==========================================================
 Scan ports        ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``,
                   ``test_mode``, on the north edge
-Chains            8: two of 875 flops and six of 874, the same in both
-                  releases
+Chains            8: four of 877 flops and four of 876; no spare flop is in
+                  a chain
 Chain 0           Starts with the ``hclk`` flops and passes to ``clk`` flops
                   through the lockup latch ``scan_lockup_0``
 Shift             20 MHz or slower, both clocks from the same tester edge,
@@ -358,36 +361,60 @@ Function          ``scan_en`` and ``test_mode`` tied to 0
                   directly, and opens the clock gates
 ================= ==========================================================
 
+Spare cells
+-----------
+
+The block carries 466 spare cells in 18 clusters for later metal-only
+changes: 12 clusters beside the register block, two in the context
+pipeline's two halves and two each in the hub's write and read staging. Each
+cluster holds four ``nand2_1``, four ``nor2_1``, two ``and2_1``, two
+``or2_1``, four ``inv_2``, two ``buf_2``, two ``mux2_1``, two ``xor2_1`` and
+two ``sdfrtp_1``, with an ``sdfstp_1`` more in the register block's clusters
+and a ``dlygate4sd1_1`` more in the hub's, and one ``conb_1`` that ties every
+input low and the flops' reset and set high. Outputs are open, and the spare
+flops are clocked by ``clk`` and are on no scan chain. The instances are
+named ``spare_<cluster>_<cell>_<n>``, and ``build/flow/reports/spare_cells.txt``
+lists each with its cluster and starting place.
+
 Estimates
 ---------
 
 The SRAM macros have a typical timing view only (tt, 1.80 V, 25 C), which
 stands in at both sign-off corners. These figures are therefore estimates:
 every path that starts or ends at an SRAM, the checks at the SRAM inputs,
-the block's power (82.9 mW on the sustained workload, of which the SRAMs'
-views give 62.5 mW), its IR drop and the electromigration figures. The SRAM views' timing tables end at an
-input slew of 0.04 ns, which no pin of the block reaches at the slow corner,
-so the checks at the SRAM inputs are extrapolated from those tables (see
-*Cell queue manager plan*, section Sizes and margins).
+the block's power (91.4 mW on the sustained workload, of which the SRAMs'
+views give 68.7 mW), its IR drop and the electromigration figures. The SRAM
+views' timing tables end at an input slew of 0.04 ns, which no pin of the
+block reaches at the slow corner, so the checks at the SRAM inputs are
+extrapolated from those tables (see *Cell queue manager plan*, section Sizes
+and margins). With the SRAM reads at the plan's slow-corner estimate, 2.1
+times their typical view, setup at ss is +0.357 ns (``make
+sram-read-estimate``), against +0.740 ns at sign-off.
 
 Open at release
 ---------------
 
-``signoff/pending`` lists what is open. At release 1.1 it holds one row of
-the project's own: global routing of run 54 ends with one gcell edge one track
-over the adjusted capacity, at the middle frame table's north-west corner.
-Release 1.1 keeps those wires, and its incremental route added no overflow.
-Detailed routing converges with no violation, and sign-off passes for both
-releases.
+``signoff/pending`` lists what is open at release 2.0:
+
+* global routing ends with 7 tracks over the adjusted capacity, at the middle
+  tables' read-port corners and where the row channel crosses the spine;
+  detailed routing converges with no violation;
+* the two worst setup paths after global routing, two bits of one discard
+  counter, are estimated 7.76% slower than extracted, against the flow's 5%;
+* the three supply grid items over 54% of the LEF's limit (see Electromigration).
+
+None of them fails a check of the sign-off command.
 
 Hand-off views
 --------------
 
-``make views`` writes release 1.1's views into ``build/views`` from the ECO
+``make views`` writes release 2.0's views into ``build/views`` from the final
 layout and the parasitics that the sign-off command extracts from it, so it
 runs after ``make signoff``. It then reads every view back
-(``make views-check``). ``make views-1.0`` writes release 1.0's views into
-``build/views_1.0`` in the same way.
+(``make views-check``). ``make lef-compare LEF_BASE=<release 1.1's cqm.lef>``
+compares the abstract with release 1.1's: on run 71 the outline, the 472
+signal pins with their order along each edge, and all 33 straps of each
+supply are equal.
 
 ========================== ==================================================
 File                       Contents

@@ -937,6 +937,18 @@ The work follows the milestones that closed release 1.0:
 3. RTL freeze for 2.0, named here with its commit.
 4. Closure by class of endpoint to ``SIGNOFF PASS``.
 
+RTL freeze
+~~~~~~~~~~
+
+Run 64 met the first milestone after the clock tree (+0.043 ns at ss with
+scan flops, clock gates, OCV and uncertainty), before its first route; its
+timing after placement alone is taken with ideal clocks, which misstate every
+path behind a clock gate by the tree's insertion delay. Run 67 is the full
+pass to the GDS, with the sign-off command's whole run on its layout. The RTL
+of release 2.0 is frozen at commit ``dbd65b3``, which takes out the counter
+flag that the review of this section found. Closure by class followed on
+that RTL.
+
 Timing at 90 MHz
 ~~~~~~~~~~~~~~~~
 
@@ -1105,21 +1117,21 @@ mean arrival. Release 1.1's views, taken at 11.111 ns, give each hub input a
 window between hold at ff and setup at ss (``make hub-windows`` prints it for
 every bit):
 
-======================== ==== ================== ============== =======================================
-Inputs                   Bits Setup at ss,       Hold at ff,    What sets the tight side
+======================== ==== ================== =============== =======================================
+Inputs                   Bits Setup at ss,       Hold at ff,     What sets the tight side
                               mean / tree end    mean / tree end
-======================== ==== ================== ============== =======================================
-``ci_valid``             1    -0.150 / -0.205 ns 0.262 / 0.227  4.80 ns of request logic to
-                                                                ``enq_circuit``, clocked 0.10 ns early
-``bw_ready``,            3    0.837 / 0.782 ns   0.180 / 0.144  request and read logic
+======================== ==== ================== =============== =======================================
+``ci_valid``             1    -0.150 / -0.205 ns 0.262 / 0.227   4.80 ns of request logic to
+                                                                 ``enq_circuit``, clocked 0.10 ns early
+``bw_ready``,            3    0.837 / 0.782 ns   0.180 / 0.144   request and read logic
 ``co_ready``,                 and more           and more
 ``br_req_ready``
-``br_rsp_data[*]``       72   2.804 / 2.748 ns   0.122 / 0.086  hold: the short path to the register,
-                                                                with only the flow's 0.1 ns target
-``ci_data[*]``,          74   3.040 / 2.985 ns   0.199 / 0.163  the same
+``br_rsp_data[*]``       72   2.804 / 2.748 ns   0.122 / 0.086   hold: the short path to the register,
+                                                                 with only the flow's 0.1 ns target
+``ci_data[*]``,          74   3.040 / 2.985 ns   0.199 / 0.163   the same
 ``ci_first``,
 ``br_rsp_valid``
-======================== ==== ================== ============== =======================================
+======================== ==== ================== =============== =======================================
 
 Setup is tight only where an input feeds logic, and the RTL change to the
 ingress request above takes ``ci_valid`` off the 27 request fields. Hold is
@@ -1132,7 +1144,10 @@ inputs registered at the pin 0.1 ns tighter in hold. The inputs that feed
 logic keep the flow's hold target, because their delay cells would land on
 the net that the logic shares: given to all 150 inputs, it put 0.73 ns of
 delay cells on ``ci_valid``'s net. The sign-off command and the views read
-the budgets as the constraints set them.
+the budgets as the constraints set them. Run 71's views give the hub inputs
++1.367 / +1.277 ns of setup at ss and +0.094 / +0.027 ns of hold at ff by the
+mean and tree-end readings, against -0.150 / -0.205 and +0.122 / +0.086 ns
+in release 1.1's views taken at 11.111 ns.
 
 Floorplan and routing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1229,6 +1244,49 @@ other met5 that it finds, so the patches and their vias are added after the
 grid is built (``flow/pdn_ring_vias.tcl``). The patches are not pins, and the
 abstract comparison with release 1.1 lists them as the extra met5 over the
 macros that the outline allows.
+
+Measured results of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 71, ``make signoff SIGNOFF_ARGS=--record`` on commit ``9216498``, is the
+final run. Figures through the SRAMs, power, IR drop and the currents are
+estimates.
+
+================================================== ========================== ==============================
+Figure                                             Target                     Run 71
+================================================== ========================== ==============================
+Setup slack, ``func``, ss                          0 ns or more at 11.111 ns  +0.740 ns
+Setup slack at ss, SRAM reads at the estimate      0 ns or more               +0.357 ns
+Hold slack, ``func``, ff                           0 ns or more               +0.094 ns
+Setup and hold slack, ``shift``                    0 ns or more at 50 ns      +2.321 ns, +0.094 ns
+Enqueue and dequeue throughput, workload           12.8 Mcells/s or more      12.86 Mcells/s each way
+Dequeue command to buffer read request             5 cycles or fewer          5 cycles
+Port budgets in the models, both readings          0 ns or more               +0.068 ns, +0.027 ns
+Standard cells, synthesized                        at most 68,000             26,135
+Outline                                            release 1.1's              the same, 46.09% at the
+                                                                              floorplan, 50.7% routed
+Static IR drop, worst rail                         3% or less                 0.376% (6.77 mV)
+Power, sustained workload                                                     91.4 mW
+Supply grid currents                               54% of the LEF's limit     55.7% held, 72.5% end-fed
+Estimated capacitance, nets over 100 um            within 10% of extracted    +1.3% placed, +1.7% routed
+Delay of the 100 worst paths after global routing  within 5% of extracted     at most +7.76%
+Overflow after global routing                      none                       7 tracks on 7 gcell edges
+DRC and LVS                                        clean                      clean, SRAMs as black boxes
+================================================== ========================== ==============================
+
+Three targets of this section are missed and stay open. Global routing of
+run 71 ends with 7 tracks over the adjusted capacity. The first route, not
+the repairs, left them, at the middle tables' read-port corners, where the
+read address drivers stand, and where the row channel crosses the spine.
+Run 69, the same flow on the RTL before the last change, ended with none. On
+run 71's database, routes with less met1 to met3 reserve, with more rounds,
+without the spine straps' via stacks, or with no timing weight still left 1
+to 6 tracks, and placement runs with a band kept free along the tables' read
+edges (7 tracks) and with the pipeline held in the row channel (global
+routing failed) did worse. The two paths whose estimate is 7.76% slower than
+extracted are two bits of one discard counter
+(``u_regs.g_profile[17].mid_value``); their cause was not traced. The supply grid misses are given in *Integration
+notes*, section Electromigration.
 
 Size by unit
 ------------

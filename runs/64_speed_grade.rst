@@ -64,3 +64,122 @@ Overflow after global routing                585 tracks   913 tracks   26 tracks
 Setup after global routing and its repair    -0.237 ns    not read     +0.247 ns
 Setup at sign-off                            +0.199 ns    not run      not run
 ============================================ ============ ============ ============
+
+Runs 67 to 69: the RTL changes and the new base's layout
+---------------------------------------------------------
+
+Run 67 builds ``9f7c8c7``: the context loop's compares formed for both
+candidates, the register block's counters and the ingress request fields
+(see *Cell queue manager plan*, section Speed grade 2.0), and synthesis with
+a late derate 5% over the layout's. It cut the setup misses at the source:
+after the clock tree the worst endpoint is +0.436 ns against +0.043 ns in run
+64, and after global routing +0.478 ns against -0.287 ns. Global routing
+left one track over, at x 1,504 um and y 987 um, where the row channel meets
+the middle frame table's read-port corner beside the spine. The sign-off
+command's whole run on its layout (its own output folder, the configuration's
+file paths pointed at a copy of the layout) is the full pass to the GDS that
+the milestones ask for before the RTL freeze. Every check passed but the
+record check, which found no row on record under the copy's configuration
+name::
+
+    PASS  slack        48 of 48 items passed, 352 s
+    PASS  gatesim      24 of 24 items passed, 975 s
+    PASS  mutants      2 of 2 items passed, 1059 s
+            note: survivor 10 (all): rtl/cqm_regs.sv:497: '!start_full' stuck at 1, in the logic of u_regs.g_profile[18].start_increment
+    PASS  lvs          11 of 11 items passed, 1609 s
+    PASS  drc          3 of 3 items passed, 2804 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for run67: run once with --record, and commit it
+    figures: ... power_mw=90.86 period_ns=11.111 setup_slack_ns=0.56907 hold_slack_ns=0.075991 ...
+
+Run 68 adds the spare cells, the met5 patches over the SRAM rings and the hub
+inputs' repair targets. Global routing again left one track over in the same
+corner. Its log shows where it came from: the first route ended with none,
+and the incremental updates after each repair kept the untouched nets' routes
+and left the edge over::
+
+    [INFO GRT-0752] Incremental routing of 0 nets left an overflow of 1. Rerouting them with the nets around the congestion, in up to 3 passes.
+    [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
+
+Run 69 routes every net again after the repairs, before the antenna repair,
+and global routing then ends with none::
+
+    Total          2533133        410737           16.21%             0 /  0 /  0
+
+Runs 70 and 71: the review's changes and the final run
+-------------------------------------------------------
+
+Run 70 was ``make signoff`` on run 69's layout. The review of the 2.0 changes
+then showed that a value forced into a discard counter left its flag register
+stale, and asked for set-type flops and delay cells among the spares and a
+check of the SRAM reads at the plan's slow-corner estimate. Run 70 was
+stopped in the sign-off command, and its figures are not used.
+
+Run 71 is ``make signoff SIGNOFF_ARGS=--record`` on ``9216498``, with the
+flag taken out (``dbd65b3``, the RTL freeze), the new spare mix and the new
+check. Every part passed::
+
+    SIGNOFF PASS cqm_90mhz: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    PASS  final-check: check_final: all checks passed
+    PASS  scan-shift-final: scan_shift: all 8 chains shift correctly, 1.0 s
+    PASS  reset-xcheck: reset_xcheck: no control output unknown after reset, 0.1 s
+    PASS  clock-tree: clock_tree: all checks passed
+    PASS  sram-pin-slew: sram_pin_slew: the SRAM views are typical only, so these tables stand in at every corner
+    PASS  sram-read-estimate: sram_estimate: PASS
+    PASS  em: Result: PASS
+
+    figures: ... power_mw=91.409 period_ns=11.111 setup_slack_ns=0.7403 hold_slack_ns=0.094311 ...
+    sram_estimate: setup at ss +0.740 ns with the SRAMs as sign-off reads them, +0.357 ns with their read at 2.1 times the typical view
+
+The SRAM estimate check was seen to fail on run 69's layout with a derate of
+6 (-1.321 ns). ``make views RUN=71`` read every view back (smallest port
+budget margin +0.068 ns, +0.027 ns from the tree's end, hub input hold at
+ff), and ``make lef-compare`` against release 1.1's abstract from run 61
+passed every item::
+
+    PASS  signal pins: direction, use, layer and rectangles of 472 pins; changed: none
+    PASS  supply VDD: 33 rectangles of the earlier release kept: 33; extra met5 over the macro columns: 0; other extra shapes: 0
+    PASS  supply VSS: 33 rectangles of the earlier release kept: 33; extra met5 over the macro columns: 0; other extra shapes: 0
+
+The met5 patches do not appear in the abstract, which blocks every layer
+over the block. ``make correlation``, ``make signoff-margins`` and ``make
+record-slack`` put its tables in ``runs/slack/71``::
+
+    global            389.79     +1.7%     2205.4     +3.5%
+    100 worst setup paths after global routing, estimate vs extracted (15 start or end at an SRAM, whose view is typical only, so their delays are estimates):
+      arrival at the endpoint: worst +6.29%, mean +2.07%
+      from the startpoint:     worst +7.76%, mean +1.86%
+    Check on run 71 with the global-routing margin of each class from runs 11, 37, 38, 54, 56, 64
+      Data setup: margin 0.30 ns, 14076 of 14076 endpoints met it after global routing, 0 of those fail at sign-off
+
+Left open on run 71: global routing's first route ended with 7 tracks over
+the adjusted capacity, and the full route after the repairs kept them::
+
+    [INFO GRT-9010] 7 gcell edges exceed the adjusted capacity by 7 tracks; all have free tracks.
+
+They lie at the middle tables' read-port corners and where the row channel
+crosses the spine. Global routes of run 71's database with less met1 to met3
+reserve (0.2 to 0.25 on met1, 0 on met2 and met3), 100 rounds, no timing
+weight, or the spine straps' via stacks in the row channel removed, left 1 to
+6 tracks. Two placement tries in a scratch worktree did worse: a soft
+blockage 7 um deep along every table's read edge (7 tracks), and the
+pipeline's cells held in a region of the row channel (global routing failed
+with 14,622 tracks over, as the pipeline's links to the south band then
+crossed the lower spine). Neither was kept. The two worst paths after global
+routing are estimated up to 7.76% slower than extracted, two bits of
+``u_regs.g_profile[17].mid_value``, whose cause was not traced. ``make em``
+puts the rail via at 55.7% of the LEF's limit with the straps held, and the
+west column's SRAM ring at 72.5% (via4 59.3%) fed at the strap ends, over
+the plan's 54%.
+
+=============================================== =========== =========== ===========
+Figure                                          Run 64      Run 69      Run 71
+=============================================== =========== =========== ===========
+Setup at sign-off, ss                           +0.199 ns   not run     +0.740 ns
+Hold at sign-off, ff                            +0.092 ns   not run     +0.094 ns
+Setup after the tree                            +0.043 ns   +0.322 ns   +0.801 ns
+Overflow after global routing                   585 tracks  none        7 tracks
+100 worst paths after global routing            +12.31%     not run     +7.76%
+Power, workload                                 90.9 mW     not run     91.4 mW
+Spare cells                                     none        450         466
+=============================================== =========== =========== ===========

@@ -227,6 +227,28 @@ Run Change                                                      Stage reached   
 === =========================================================== ========================= ======== ========= ===================== ======== ======== ===
 
 
+Runs 64 and later build release 2.0 at 11.111 ns on main. WNS and hold are
+the global routing step's after its repair, or the sign-off command's where
+marked s. Overflow is what global routing left before detailed routing.
+Cells are the synthesized cells, buffers and ties aside.
+
+===== ========================================================== ======================== ========= ========== ========= ========= ====
+Run   Change                                                     Stage reached            Cells     WNS (ns)   Hold (ns) Overflow  DRC
+===== ========================================================== ======================== ========= ========== ========= ========= ====
+64    ``30184ab``: release 1.1's RTL at 11.111 ns                GDS, sign-off slack      26,473    -0.237     0.102     585       0
+                                                                                                    0.199 s    0.092 s
+65    64 with release 1.1's die and core kept                    global routing           26,473    not read   not read  913
+66    65, 120 um channel between the table columns               global routing           26,473    0.247      0.108     26
+67    66 with the loop, counter and ingress RTL and the          GDS, sign-off            26,195    0.478      0.101     1         0
+      synthesis derate
+68    67 with spare cells, ring vias and hub input targets       GDS                      26,195    0.507      0.101     1         0
+69    68, every net routed again after the repairs               GDS                      26,195    0.466      0.093     none      0
+70    69's layout, ``make signoff`` stopped in the sign-off      sign-off, stopped        26,195
+      command for the review's RTL change
+71    ``9216498``: counter flag out, spare mix, SRAM estimate    sign-off, passed, views  26,133    0.718      0.040     7         0
+      check                                                                                         0.740 s    0.094 s
+===== ========================================================== ======================== ========= ========== ========= ========= ====
+
 The records below give the cause and fix of each run that decided something.
 
 - ``01_profile_count.rst``: size at the first full synthesis, and the
@@ -254,3 +276,5 @@ The records below give the cause and fix of each run that decided something.
   63).
 - ``61_release.rst``: release 1.1 rebuilt from a clean checkout with release
   1.0, and both releases' views read back (run 61).
+- ``64_speed_grade.rst``: release 2.0 at 11.111 ns, from release 1.1's RTL
+  to the closure run (runs 64 to 70).
