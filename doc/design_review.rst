@@ -302,8 +302,8 @@ a wording fault of the plan.
      - Serious
      - The 3.61 ns budget is stated, and a check of the project's own times
        the final layout with the SRAMs at 2.1 times their typical view.
-     - ``make sram-read-estimate`` in ``make signoff`` (run 69's layout:
-       +0.219 ns).
+     - ``make sram-read-estimate`` in ``make signoff`` (run 71:
+       +0.357 ns, and +0.219 ns on run 69's layout).
    * - 20
      - A saturation test forces a discard counter to all ones. Its lower
        half's flag register, which the force does not touch, stays 0, and the
