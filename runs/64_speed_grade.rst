@@ -183,3 +183,27 @@ Overflow after global routing                   585 tracks  none        7 tracks
 Power, workload                                 90.9 mW     not run     91.4 mW
 Spare cells                                     none        450         466
 =============================================== =========== =========== ===========
+
+Run 72: release 2.0 from a clean checkout
+-----------------------------------------
+
+Run 72 is ``make signoff`` and then ``make views RUN=72`` on a fresh clone of
+the release commit ``462b209`` with an empty build folder. It rebuilt run
+71's layout byte for byte::
+
+    2751e35f15b79c3a65096ee0f04c03b1d3c5a69bc6d36f1508fe81ff1b9d2f48  build/flow/results/final.def
+
+and every verdict and figure agreed with run 71 and with the README::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS cqm_90mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  em: Result: PASS
+    PASS  budgets: liberty_ports: PASS: smallest margin 0.068 ns, AHB input hold at ff_n40C_1v95; at the tree's end 0.027 ns, hub input hold at ff_n40C_1v95
+
+All nine parts of ``make signoff`` and all eight view read-back parts
+passed. Its electromigration report, its models' port budget table and its
+abstract equal run 71's, and ``make lef-compare`` against release 1.1's
+abstract passed again. Global routing ended with the same 7 tracks over the
+adjusted capacity. The GDS differs from run 71's in its bytes, as the GDS
+writer stamps the time; ``final.def`` is the layout compared here, as for
+release 1.x.

@@ -247,6 +247,8 @@ Run   Change                                                     Stage reached  
       command for the review's RTL change
 71    ``9216498``: counter flag out, spare mix, SRAM estimate    sign-off, passed, views  26,133    0.718      0.040     7         0
       check                                                                                         0.740 s    0.094 s
+72    ``462b209`` (release 2.0) from a clean checkout, run 71    sign-off, passed, views  26,133    0.718      0.040     7         0
+                                                                                                    0.740 s    0.094 s
 ===== ========================================================== ======================== ========= ========== ========= ========= ====
 
 The records below give the cause and fix of each run that decided something.
@@ -277,4 +279,4 @@ The records below give the cause and fix of each run that decided something.
 - ``61_release.rst``: release 1.1 rebuilt from a clean checkout with release
   1.0, and both releases' views read back (run 61).
 - ``64_speed_grade.rst``: release 2.0 at 11.111 ns, from release 1.1's RTL
-  to the closure run (runs 64 to 70).
+  to the final run and its clean-checkout rebuild (runs 64 to 72).
