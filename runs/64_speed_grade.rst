@@ -204,6 +204,7 @@ All nine parts of ``make signoff`` and all eight view read-back parts
 passed. Its electromigration report, its models' port budget table and its
 abstract equal run 71's, and ``make lef-compare`` against release 1.1's
 abstract passed again. Global routing ended with the same 7 tracks over the
-adjusted capacity. The GDS differs from run 71's in its bytes, as the GDS
-writer stamps the time; ``final.def`` is the layout compared here, as for
+adjusted capacity. The GDS has the same 15,367,208 records as run 71's, and
+differs only in the 525 that carry the library's and the structures' dates
+(BGNLIB and BGNSTR); ``final.def`` is the layout compared here, as for
 release 1.x.
