@@ -1284,8 +1284,13 @@ without the spine straps' via stacks, or with no timing weight still left 1
 to 6 tracks, and placement runs with a band kept free along the tables' read
 edges (7 tracks) and with the pipeline held in the row channel (global
 routing failed) did worse. The two paths whose estimate is 7.76% slower than
-extracted are two bits of one discard counter
-(``u_regs.g_profile[17].mid_value``); their cause was not traced. The supply grid misses are given in *Integration
+extracted end at two bits of one discard counter
+(``u_regs.g_profile[17].mid_value``), whose 32 flops lie from the south band
+(y 528 um) up the lower spine to the row channel (y 1,020 um). The worst path
+after global routing starts at bit 25 and crosses four repeaters on long
+wires (0.05 to 0.10 pF each) that pass the spine's mouth, one of the places
+where global routing is tightest, and their estimate is heavier than their
+extraction. The bank's spread was not mended. The supply grid misses are given in *Integration
 notes*, section Electromigration.
 
 Size by unit

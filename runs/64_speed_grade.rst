@@ -166,8 +166,12 @@ blockage 7 um deep along every table's read edge (7 tracks), and the
 pipeline's cells held in a region of the row channel (global routing failed
 with 14,622 tracks over, as the pipeline's links to the south band then
 crossed the lower spine). Neither was kept. The two worst paths after global
-routing are estimated up to 7.76% slower than extracted, two bits of
-``u_regs.g_profile[17].mid_value``, whose cause was not traced. ``make em``
+routing are estimated up to 7.76% slower than extracted, to two bits of
+``u_regs.g_profile[17].mid_value``. That counter's flops lie from y 528 um
+in the south band up the lower spine to y 1,020 um in the row channel, and
+the worst path after global routing starts at bit 25 and crosses four
+repeaters on long wires past the spine's mouth (0.046, 0.077, 0.047 and
+0.102 pF estimated), which extraction finds lighter. ``make em``
 puts the rail via at 55.7% of the LEF's limit with the straps held, and the
 west column's SRAM ring at 72.5% (via4 59.3%) fed at the strap ends, over
 the plan's 54%.
