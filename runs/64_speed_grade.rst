@@ -165,7 +165,11 @@ weight, or the spine straps' via stacks in the row channel removed, left 1 to
 blockage 7 um deep along every table's read edge (7 tracks), and the
 pipeline's cells held in a region of the row channel (global routing failed
 with 14,622 tracks over, as the pipeline's links to the south band then
-crossed the lower spine). Neither was kept. The two worst paths after global
+crossed the lower spine). Neither was kept. After run 72, two more
+placement tries on the release commit did no better: routability-driven
+global placement (7 tracks), and the register block held in a region above
+the middle row (global routing failed with 73,007 tracks over, as release
+1.0's run 13 found for a register block region). The two worst paths after global
 routing are estimated up to 7.76% slower than extracted, to two bits of
 ``u_regs.g_profile[17].mid_value``. That counter's flops lie from y 528 um
 in the south band up the lower spine to y 1,020 um in the row channel, and
