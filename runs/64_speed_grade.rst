@@ -169,7 +169,29 @@ crossed the lower spine). Neither was kept. After run 72, two more
 placement tries on the release commit did no better: routability-driven
 global placement (7 tracks), and the register block held in a region above
 the middle row (global routing failed with 73,007 tracks over, as release
-1.0's run 13 found for a register block region). The two worst paths after global
+1.0's run 13 found for a register block region).
+
+Since the overflow lies on horizontal edges of the row channel, two tries in
+the same scratch worktree then made the row channel taller by moving the
+middle row down into the south band, taken to global routing only:
+
+==================================== ============ ============ ============
+Figure                               Run 71       Row channel  Row channel
+                                                  326 um       347 um
+==================================== ============ ============ ============
+South band                           516 um       496 um       475 um
+First route, overflow                7 tracks     not read     2 tracks
+After the repairs and the full route 7 tracks     2 tracks     none
+Die above 100% of what detailed      1.6%         0.3%         0.7%
+routing can fill
+Setup after global routing           +0.718 ns    +0.657 ns    +0.762 ns
+==================================== ============ ============ ============
+
+The 347 um channel is the lead for closing the overflow. It was not taken
+into the release, since it moves the middle row and needs a whole run, the
+layout checks' row channel target and a clean-checkout rebuild of its own,
+and its tightest area moves to the south band's mouth below the table
+channel (116%). The two worst paths after global
 routing are estimated up to 7.76% slower than extracted, to two bits of
 ``u_regs.g_profile[17].mid_value``. That counter's flops lie from y 528 um
 in the south band up the lower spine to y 1,020 um in the row channel, and
