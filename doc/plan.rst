@@ -926,10 +926,10 @@ builds as set-type flops, and the patch no longer applies. Releases 1.0 and
 1.1 rebuild from their release commits, and the method of ECO 1's stage
 (``flow/eco.tcl`` at ``bea46e3``) is the starting point for 2.0's later ECOs.
 
-Milestones
-~~~~~~~~~~
+Order of work
+~~~~~~~~~~~~~
 
-The work follows the milestones that closed release 1.0:
+The work follows the order that closed release 1.0:
 
 1. Placed timing at ss, with scan flops, clock gates, OCV and uncertainty,
    within 5% of 11.111 ns (-0.556 ns) before the first route.
@@ -940,7 +940,7 @@ The work follows the milestones that closed release 1.0:
 RTL freeze
 ~~~~~~~~~~
 
-Run 64 met the first milestone after the clock tree (+0.043 ns at ss with
+Run 64 met the first step after the clock tree (+0.043 ns at ss with
 scan flops, clock gates, OCV and uncertainty), before its first route; its
 timing after placement alone is taken with ideal clocks, which misstate every
 path behind a clock gate by the tree's insertion delay. Run 67 is the full

@@ -78,7 +78,7 @@ left one track over, at x 1,504 um and y 987 um, where the row channel meets
 the middle frame table's read-port corner beside the spine. The sign-off
 command's whole run on its layout (its own output folder, the configuration's
 file paths pointed at a copy of the layout) is the full pass to the GDS that
-the milestones ask for before the RTL freeze. Every check passed but the
+the plan's order of work asks for before the RTL freeze. Every check passed but the
 record check, which found no row on record under the copy's configuration
 name::
 
