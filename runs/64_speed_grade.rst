@@ -1,5 +1,8 @@
+Runs 64 to 79: release 2.0 at 11.111 ns
+=======================================
+
 Runs 64 to 66: release 1.1's RTL at 11.111 ns
-==============================================
+---------------------------------------------
 
 Run 64 is ``make final`` on ``30184ab``, the first commit of the 2.0 base:
 release 1.1's RTL and bench, ``clk`` at 11.111 ns in the constraints, and
@@ -158,21 +161,21 @@ the adjusted capacity, and the full route after the repairs kept them::
     [INFO GRT-9010] 7 gcell edges exceed the adjusted capacity by 7 tracks; all have free tracks.
 
 They lie at the middle tables' read-port corners and where the row channel
-crosses the spine. Global routes of run 71's database with less met1 to met3
+crosses the spine. Global routes of run 71's database (run 73) with less met1 to met3
 reserve (0.2 to 0.25 on met1, 0 on met2 and met3), 100 rounds, no timing
 weight, or the spine straps' via stacks in the row channel removed, left 1 to
-6 tracks. Two placement tries in a scratch worktree did worse: a soft
+6 tracks. Two placement tries in a scratch worktree did worse (runs 74 and 75): a soft
 blockage 7 um deep along every table's read edge (7 tracks), and the
 pipeline's cells held in a region of the row channel (global routing failed
 with 14,622 tracks over, as the pipeline's links to the south band then
 crossed the lower spine). Neither was kept. After run 72, two more
-placement tries on the release commit did no better: routability-driven
+placement tries on the release commit did no better (runs 76 and 77): routability-driven
 global placement (7 tracks), and the register block held in a region above
 the middle row (global routing failed with 73,007 tracks over, as release
 1.0's run 13 found for a register block region).
 
 Since the overflow lies on horizontal edges of the row channel, two tries in
-the same scratch worktree then made the row channel taller by moving the
+the same scratch worktree (runs 78 and 79) then made the row channel taller by moving the
 middle row down into the south band, taken to global routing only:
 
 ==================================== ============ ============ ============

@@ -229,7 +229,10 @@ Run Change                                                      Stage reached   
 
 Runs 64 and later build release 2.0 at 11.111 ns on main. WNS and hold are
 the global routing step's after its repair, or the sign-off command's where
-marked s. Overflow is what global routing left before detailed routing.
+marked s, or the clock tree step's where marked c (a run whose global routing
+failed). Runs 73 to 79 are tries against the overflow in scratch folders,
+none kept: 73 is a set of global routes of run 71's database, 74 and 75 ran
+before run 72, and 76 to 79 after it. Overflow is what global routing left before detailed routing.
 Cells are the synthesized cells, buffers and ties aside.
 
 ===== ========================================================== ======================== ========= ========== ========= ========= ====
@@ -249,6 +252,14 @@ Run   Change                                                     Stage reached  
       check                                                                                         0.740 s    0.094 s
 72    ``462b209`` (release 2.0) from a clean checkout, run 71    sign-off, passed, views  26,133    0.718      0.040     7         0
                                                                                                     0.740 s    0.094 s
+73    71's database, global routes only: met1 0.25 or 0.2,       global routing           26,133    not read   not read  1 to 6
+      met2/met3 0, 100 rounds, no timing weight, no spine vias
+74    scratch, ``c3d424a`` with a soft band along read edges     global routing           26,133    0.649      0.103     7
+75    scratch, ``c3d424a`` with the pipeline in a region         global routing, failed   26,133    0.318 c    0.100 c   14,622
+76    scratch, ``462b209`` with routability-driven placement     global routing           26,133    0.698      0.089     7
+77    scratch, ``462b209`` with the register block in a region   global routing, failed   26,133                         73,007
+78    scratch, ``462b209`` with a 326 um row channel             global routing           26,133    0.657      0.100     2
+79    scratch, ``462b209`` with a 347 um row channel             global routing           26,133    0.762      0.100     none
 ===== ========================================================== ======================== ========= ========== ========= ========= ====
 
 The records below give the cause and fix of each run that decided something.
@@ -279,4 +290,5 @@ The records below give the cause and fix of each run that decided something.
 - ``61_release.rst``: release 1.1 rebuilt from a clean checkout with release
   1.0, and both releases' views read back (run 61).
 - ``64_speed_grade.rst``: release 2.0 at 11.111 ns, from release 1.1's RTL
-  to the final run and its clean-checkout rebuild (runs 64 to 72).
+  to the final run and its clean-checkout rebuild (runs 64 to 72), and the
+  tries against the overflow (runs 73 to 79).
