@@ -10,7 +10,12 @@ export FLOORPLAN_OUTLINE = 0 0 2733.32 1822.40 16.10 10.88 2717.22 1811.52
 export FLOORPLAN_UTILIZATION = 0.46
 export FLOORPLAN_ASPECT = 1.5
 export FLOORPLAN_CHANNEL = 80
-export FLOORPLAN_ROW_CHANNEL = 300
+# The row channel between the macro rows carries the register block and most
+# of the pipeline. At 300 um, global routing ended 7 tracks over at the middle
+# tables' read-port corners and where the channel meets the spine (run 71);
+# with the middle row moved 41 um down into the south band, a 347 um channel
+# ended with none (run 79).
+export FLOORPLAN_ROW_CHANNEL = 345
 # The channel between the table columns carries the context pipeline's nets
 # between the row channel and the south band, where the middle row's write
 # ports face. At 11.111 ns it overflowed global routing on met2, so the west
@@ -29,6 +34,9 @@ export POST_PDN_TCL = $(LAYOUT_DIR)/pdn_ring_vias.tcl
 export MACRO_PLACE_HALO = 2 2
 
 # Pins
+# The scheduler's pins on the east edge stay where release 1.1 has them,
+# level with its row channel (y in um), whatever the row channel is here.
+export PINS_EAST_SPAN = 973.70 1279.34
 export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 

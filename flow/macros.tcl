@@ -62,6 +62,20 @@ lappend channels [list $spine_x0 [expr {min([lindex [dict get $middle 1] 1], [li
   $spine_x1 [expr {max([lindex [dict get $middle 1] 3], [lindex [dict get $middle 2] 3])}]]
 lappend channels [list $core_x0 $north_top $spine_x0 $core_y1]
 lappend channels [list $spine_x1 $north_top $core_x1 $core_y1]
+
+# Keep both mouths of the channel between the table columns clear
+# The context pipeline's nets run up that channel from the middle row's write
+# ports and fan out where it meets the row channel, and the north frame
+# table's write data runs the other way into the south band. With logic
+# placed up to the mouths, global routing kept a track over at the top mouth
+# (runs 80 and 81), and with the top mouth alone clear, at the bottom one
+# (run 82); with both clear, it ended with none (run 84). The blockages
+# reach 20 um into the row channel and the south band.
+set mouth 20.0
+lassign [dict get $middle 0] - west_y0 west_x1 west_y1
+lassign [dict get $middle 1] east_x0 east_y0 - east_y1
+lappend channels [list $west_x1 [expr {max($west_y1, $east_y1)}] $east_x0 [expr {max($west_y1, $east_y1) + $mouth}]]
+lappend channels [list $west_x1 [expr {min($west_y0, $east_y0) - $mouth}] $east_x0 [expr {min($west_y0, $east_y0)}]]
 foreach channel $channels {
   create_blockage -region $channel -soft
   puts "macros: soft blockage [join [lmap value $channel {format %.2f $value}] { }]"

@@ -91,8 +91,12 @@ foreach ports $hub_ports {
   set from $to
 }
 
-# Scheduler on the east edge, level with the channel between the macro rows
+# Scheduler on the east edge, level with the channel between the macro rows,
+# or over the span that PINS_EAST_SPAN gives
 lassign $floorplan_row_channel channel_y0 channel_y1
+if {[info exists ::env(PINS_EAST_SPAN)] && [llength $::env(PINS_EAST_SPAN)] == 2} {
+  lassign $::env(PINS_EAST_SPAN) channel_y0 channel_y1
+}
 place_edge [ports_matching {^sch_}] east met3 $channel_y0 $channel_y1
 
 # Test, clocks, resets and AHB on the north edge over the spine

@@ -16,7 +16,8 @@ DIE_UM = (0.0, 0.0, 2733.32, 1822.40)
 CORE_UM = (16.10, 10.88, 2717.22, 1811.52)
 CHANNEL_UM = 80.0
 WEST_BAND_UM = 40.0
-ROW_CHANNEL_UM = 300.0
+# The row channel is the layout's own choice (the layout settings give the reasons)
+ROW_CHANNEL_UM = 345.0
 ROW_CHANNEL_TOLERANCE_UM = 10.0
 CHAINS = 8
 # Spare cells, which the spare cell step names with this prefix
