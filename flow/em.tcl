@@ -202,6 +202,19 @@ foreach net_name {VDD VSS} {
     analyze_power_grid -net $net_name -enable_em -em_outfile $::env(EM_DIR)/$net_name.straps.current.csv
 }
 
+# Keep the pin shapes that held the supply, for the report's check of the
+# current that enters the grid from them
+set feeds_held {}
+foreach net_name {VDD VSS} {
+    foreach port [[$block findNet $net_name] getBTerms] {
+        foreach pin [$port getBPins] {
+            foreach box [$pin getBoxes] {
+                dict lappend feeds_held $net_name [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+}
+
 # Solve again with the straps fed at their two ends
 # The chip can reach the straps only at the block's west and east edges,
 # because the abstract blocks met5 everywhere else. This feed is the one that
@@ -243,8 +256,9 @@ foreach net_name {VDD VSS} {
 
 # Write the shapes of each supply
 # Each line gives a wire of the grid, a via with its number of cuts, an SRAM
-# supply pin shape or an SRAM outline, in um. The report finds each
-# resistor's width or cuts from them.
+# supply pin shape, an SRAM outline, or a pin shape that held the supply in
+# the first solve (feed), in um. The report finds each resistor's width or
+# cuts from them.
 proc microns {values} {
     global dbu
     lmap value $values {format %.4f [expr {double($value) / $dbu}]}
@@ -281,6 +295,17 @@ foreach net_name {VDD VSS} {
             puts $table [join [list $net_name via [join [lmap layer $layers {$layer getName}] ,] {*}$corners $cuts] \t]
             incr count
         }
+    }
+
+    # Add the pin shapes that held the supply
+    if {![dict exists $feeds_held $net_name]} {
+        puts "em: FAIL: $net_name had no pin shapes to hold it"
+        exit 1
+    }
+    foreach shape [dict get $feeds_held $net_name] {
+        lassign $shape layer x0 y0 x1 y1
+        puts $table [join [list $net_name feed $layer {*}[microns [list $x0 $y0 $x1 $y1]] 0] \t]
+        incr count
     }
 
     # Add the SRAMs' supply pins, which the solver takes as wires too

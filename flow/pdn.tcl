@@ -25,9 +25,11 @@ add_pdn_stripe -grid core -layer met5 -width 3.2 -pitch 54.4 -offset 27.2
 # 20 east-west wires a gcell over most of its length, so straps every 27 um
 # left it short of tracks where they crossed its busiest parts. Its traffic is
 # lightest over the middle of each macro column, so the pairs go there and at
-# the core's ends. The rails then span at most about 760 um between pairs and
-# drop about 2 mV at the logic's estimated current. pdngen adds a pair in
-# each channel between macros, whose short rows have no other strap.
+# the core's ends, and in the channels between the first two and the last two
+# columns (below). The rails then span at most about 675 um between pairs, over
+# the spine, and drop about 2 mV at the logic's estimated current. pdngen adds
+# a pair in each other channel between macros, whose short rows have no other
+# strap.
 lassign $floorplan_core core_x0 core_y0 core_x1 core_y1
 set core_width [expr {$core_x1 - $core_x0}]
 set strap_width 1.6
@@ -41,6 +43,28 @@ foreach column {0 1 2 3} {
       lappend centers [expr {[dict get $macro x] + $width / 2}]
     }
   }
+}
+# Pairs also run down the channels between the first two and the last two
+# macro columns, where pdngen would otherwise add its own only beside the
+# macros. Through the south band they halve the span of the rails, whose
+# single-cut via into the strap at the end of a long span was the grid's
+# most loaded item for electromigration (run 71).
+foreach {west east} {0 1 2 3} {
+  set west_edge {}
+  set east_edge {}
+  foreach macro $floorplan_macros {
+    if {[dict get $macro row] ne "middle"} {
+      continue
+    }
+    set x [dict get $macro x]
+    if {[dict get $macro column] == $west} {
+      set width [expr {[[[ord::get_db] findMaster [dict get $macro master]] getWidth] / double([$block getDbUnitsPerMicron])}]
+      set west_edge [expr {$x + $width}]
+    } elseif {[dict get $macro column] == $east} {
+      set east_edge $x
+    }
+  }
+  lappend centers [expr {($west_edge + $east_edge) / 2}]
 }
 foreach center [lsort -real $centers] {
   set offset [expr {$center - $core_x0 - $pair_width / 2}]

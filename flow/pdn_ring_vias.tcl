@@ -14,9 +14,16 @@ set via4 [$tech findLayer via4]
 set met5 [$tech findLayer met5]
 
 # Patch and cut sizes
-# A 16 um patch takes four cuts on each side of the strap's own two and keeps
-# 17.6 um from the straps of the other supply.
-set patch_height 16.0
+# The timing-less solver of `make em` takes an SRAM's whole current into its
+# ring at one point, level with the macro's middle, which can lie up to 27 um
+# from the nearest strap of its supply. With 16 um patches (run 71) the met4
+# between that point and the cuts carried 72.5% of its limit when the straps
+# are fed at their ends. A 44 um patch reaches past that point on one side or
+# the other and keeps 3.6 um from the straps of the other supply; beside the
+# other supply's patch on the neighbouring ring side it keeps the 1.66 um
+# between the ring sides, over met5's 1.6 um spacing. A patch that would run
+# past the end of its ring side is cut short there.
+set patch_height 44.0
 set strap_cut_rows 2
 set cut [$via4 getWidth]
 set cut_spacing [$via4 getSpacing]
@@ -24,11 +31,9 @@ set cut_pitch [expr {$cut + $cut_spacing}]
 set met4_enclosure [expr {round(0.19 * $dbu)}]
 set met5_enclosure [expr {round(0.31 * $dbu)}]
 
-# Find the rows of cuts that fit on each side of the strap's own via
+# Distance from the strap's middle to the first cut beside the strap's own via
 set half_patch [expr {round($patch_height / 2 * $dbu)}]
 set first_row [expr {($strap_cut_rows * $cut_pitch - $cut_spacing) / 2 + $cut_spacing}]
-set rows [expr {($half_patch - $met5_enclosure - $first_row - $cut) / $cut_pitch + 1}]
-set offset [expr {$first_row + ($rows * $cut_pitch - $cut_spacing) / 2}]
 
 # Make one via of a column of cuts for a ring side of the given width
 # The hook runs inside a procedure, so the sizes come in as arguments.
@@ -78,6 +83,7 @@ foreach net_name {VDD VSS} {
   set straps [met5_straps $net $met5]
   set wire [odb::dbSWire_create $net ROUTED]
   set count 0
+  set cuts 0
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
@@ -97,25 +103,38 @@ foreach net_name {VDD VSS} {
           set side [$box getBox]
           $transform apply $side
           lassign [list [$side xMin] [$side yMin] [$side xMax] [$side yMax]] x0 y0 x1 y1
-          set via [ring_via $block ring_via4_[expr {$x1 - $x0}]x$rows [expr {$x1 - $x0}] $rows \
-            $cut $cut_spacing $met4_enclosure $met5_enclosure]
           set middle [expr {($x0 + $x1) / 2}]
           foreach strap $straps {
             lassign $strap sx0 sy0 sx1 sy1
             set center [expr {($sy0 + $sy1) / 2}]
-            if {$sx0 > $x0 || $sx1 < $x1 || $center - $half_patch < $y0 || $center + $half_patch > $y1} {
+            if {$sx0 > $x0 || $sx1 < $x1 || $sy0 < $y0 || $sy1 > $y1} {
               continue
             }
-            odb::dbSBox_create $wire $met5 $x0 [expr {$center - $half_patch}] $x1 [expr {$center + $half_patch}] STRIPE
-            odb::dbSBox_create $wire $via $middle [expr {$center - $offset}] STRIPE
-            odb::dbSBox_create $wire $via $middle [expr {$center + $offset}] STRIPE
+            set bottom [expr {max($center - $half_patch, $y0)}]
+            set top [expr {min($center + $half_patch, $y1)}]
+            odb::dbSBox_create $wire $met5 $x0 $bottom $x1 $top STRIPE
+            # A column of cuts above and one below, each as many as fit
+            # inside the patch and the ring side
+            set above [expr {min($top - $met5_enclosure, $y1 - $met4_enclosure) - $center - $first_row}]
+            set below [expr {$center - $first_row - max($bottom + $met5_enclosure, $y0 + $met4_enclosure)}]
+            foreach room [list $above $below] sign {1 -1} {
+              set rows [expr {($room - $cut) / $cut_pitch + 1}]
+              if {$room < $cut || $rows < 1} {
+                continue
+              }
+              set via [ring_via $block ring_via4_[expr {$x1 - $x0}]x$rows [expr {$x1 - $x0}] $rows \
+                $cut $cut_spacing $met4_enclosure $met5_enclosure]
+              set offset [expr {$first_row + ($rows * $cut_pitch - $cut_spacing) / 2}]
+              odb::dbSBox_create $wire $via $middle [expr {$center + $sign * $offset}] STRIPE
+              incr cuts $rows
+            }
             incr count
           }
         }
       }
     }
   }
-  puts "pdn: $net_name has $count ring crossings with [expr {$strap_cut_rows + 2 * $rows}] via4 cuts each"
+  puts "pdn: $net_name has $count ring crossings with $cuts via4 cuts beside the straps' own"
   incr total $count
 }
 if {$total == 0} {

@@ -116,6 +116,7 @@ class Shapes:
         self.buckets = defaultdict(list)
         self.srams = []
         self.straps = []
+        self.feeds = []
         self.count = defaultdict(int)
 
     def add(self, kind, key, box, cuts):
@@ -126,6 +127,9 @@ class Shapes:
             self.straps.append(box)
         if kind == "sram":
             self.srams.append(shape)
+            return
+        if kind == "feed":
+            self.feeds.append(shape)
             return
         for i in range(int((x0 - TOLERANCE) // BUCKET), int((x1 + TOLERANCE) // BUCKET) + 1):
             for j in range(int((y0 - TOLERANCE) // BUCKET), int((y1 + TOLERANCE) // BUCKET) + 1):
@@ -142,6 +146,10 @@ class Shapes:
                 found += [shape for shape in self.buckets.get((kind, key, i, j), [])
                           if distance(shape[2], x, y) <= radius and shape not in found]
         return found
+
+    def held(self, layer, x, y):
+        """Whether a node lies on a pin shape that held the supply."""
+        return any(shape[1] == layer and inside(shape[2], x, y) for shape in self.feeds)
 
     def in_sram(self, box):
         xc = (box[0] + box[2]) / 2
@@ -168,7 +176,7 @@ def read_shapes(path, nets, layers):
             continue
         box = tuple(number(value, where) for value in row[3:7])
         cuts = int(number(row[7], where))
-        if kind in ("wire", "pin"):
+        if kind in ("wire", "pin", "feed"):
             if key not in layers:
                 raise InputError(f"{where}: unknown layer {key}")
         elif kind == "via":
@@ -182,6 +190,8 @@ def read_shapes(path, nets, layers):
     for net, table in shapes.items():
         if not table.count["wire"] or not table.count["via"]:
             raise InputError(f"{path}: no wires or vias of {net}")
+        if not table.count["feed"]:
+            raise InputError(f"{path}: no feed shapes of {net}")
     return shapes
 
 
@@ -221,7 +231,11 @@ def judge(args):
             path = directory / f"{net}.{feed}.current.csv"
             rows = read_table(path, CURRENT_HEADER)
             print(f"em_report: {net} {feed}: {len(rows)} resistors")
-            top_via_current = 0.0
+            # Current that leaves the held pin shapes, through the resistors
+            # with one node on them: with met5 patches beside the straps, the
+            # vias into met5 also carry current up and down again between the
+            # patches and the rings, so their sum is no measure of it
+            feed_current = 0.0
             table = shapes[net]
             for where, row in rows:
                 layer0, layer1 = row[0], row[3]
@@ -229,6 +243,8 @@ def judge(args):
                     raise InputError(f"{where}: unparsed line, layers {layer0} and {layer1}")
                 x0, y0, x1, y1 = (number(row[i], where) for i in (1, 2, 4, 5))
                 current = abs(number(row[6], where)) * 1e3
+                if feed == "straps" and table.held(layer0, x0, y0) != table.held(layer1, x1, y1):
+                    feed_current += current
 
                 # Find the resistor's shape
                 if layer0 == layer1:
@@ -261,8 +277,6 @@ def judge(args):
                     group = "sram" if table.in_sram(box) else "grid"
                     name = cut
                     limit = layers[cut]["dc"]
-                    if upper == metals[-1]:
-                        top_via_current += current
                 if limit is None:
                     raise InputError(f"{where}: the LEF gives {name} no DCCURRENTDENSITY")
 
@@ -293,10 +307,10 @@ def judge(args):
 
             # Check the total current where the straps hold the supply
             if feed == "straps":
-                error = abs(top_via_current - total_current) / total_current
-                print(f"em_report: {net} {feed}: {top_via_current:.2f} mA through the top vias")
+                error = abs(feed_current - total_current) / total_current
+                print(f"em_report: {net} {feed}: {feed_current:.2f} mA leave the held pin shapes")
                 if error > 0.01:
-                    failures.append(f"{net}: {top_via_current:.2f} mA enter the grid from met5, "
+                    failures.append(f"{net}: {feed_current:.2f} mA enter the grid from its held pin shapes, "
                                     f"not the {total_current:.2f} mA of the set power")
 
     # Bound the signal nets' RMS current
