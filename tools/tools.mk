@@ -16,6 +16,10 @@ REFERENCE_TOOL := gatesyn ref
 ROUTER_EXE := /usr/local/bin/laypnr
 ORFS_TOOLS := OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(THREADS)
 
+# Hook that holds chosen nets to a range of routing layers with the router's
+# own command; flow/route.tcl chooses the nets
+export ROUTE_LAYERS_HOOK := $(abspath tools/route_layers.tcl)
+
 # Equivalence checker, its job writer and its time budget
 EQUIV_TOOL := eqcheck
 EQUIV_JOB := tools/eqcheck_job.py
