@@ -50,7 +50,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	$(ORFS_TOOLS)
 
 # Files that every stage of the flow reads
-FLOW_CONFIG := flow/config.mk flow/layout.mk flow/layer_rc.tcl flow/stage_inputs.py tools/tools.mk $(PLATFORM)/inputs.sha256
+FLOW_CONFIG := flow/config.mk flow/layout.mk flow/layer_rc.tcl flow/stage_inputs.py tools/tools.mk tools/route_layers.tcl $(PLATFORM)/inputs.sha256
 
 # Hook variables of each stage, by name
 SYNTH_HOOKS := %SYNTH_TCL PLATFORM_TCL

@@ -11,3 +11,69 @@ set_global_routing_layer_adjustment met1 0.3
 set_global_routing_layer_adjustment met2 0.05
 set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.0
+
+# Keep the long nets of the late paths on met3 and met4
+# Global routing ran long horizontal wires of the late paths on met1 and
+# vertical ones on met2, where detailed routing took met3 and met4 for many
+# of them, so that the worst paths after global routing were estimated up to
+# 9.4% slower than extracted (run 84). Nets of 100 um or more whose driver has
+# under 1.5 ns of setup slack on the placement estimate are held to met3 and
+# met4 in both routers, and repair buffers on them keep that. Only the way
+# into a pin leaves those layers. The router's own command for this is in the
+# tools' hook that ROUTE_LAYERS_HOOK names. With them held, the worst paths'
+# arrivals were within 2.9% of extracted (run 87).
+if {![info exists ::env(ROUTE_LAYERS_HOOK)] || ![file exists $::env(ROUTE_LAYERS_HOOK)]} {
+  error "route: no hook that holds nets to layers (ROUTE_LAYERS_HOOK)"
+}
+source $::env(ROUTE_LAYERS_HOOK)
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+set route_block [ord::get_db_block]
+set route_dbu [$route_block getDbUnitsPerMicron]
+set late_nets {}
+set late_length 0.0
+foreach net [$route_block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver ""
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {$driver eq "" || [llength $xs] < 2} {
+    continue
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                   + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($route_dbu)}]
+  if {$span < 100.0} {
+    continue
+  }
+  set pin [get_pins -quiet [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  if {$pin eq ""} {
+    continue
+  }
+  set slack [get_property $pin slack_max]
+  if {$slack ne "INF" && $slack ne "" && $slack < 1.5} {
+    lappend late_nets $net
+    set late_length [expr {$late_length + $span}]
+  }
+}
+puts [format "route: %d nets of 100 um or more with under 1.5 ns of slack (%.0f um of pin boxes) held to met3 and met4" \
+  [llength $late_nets] $late_length]
+hold_nets_to_layers $late_nets met3 met4
