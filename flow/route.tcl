@@ -77,3 +77,56 @@ foreach net [$route_block getNets] {
 puts [format "route: %d nets of 100 um or more with under 1.5 ns of slack (%.0f um of pin boxes) held to met3 and met4" \
   [llength $late_nets] $late_length]
 hold_nets_to_layers $late_nets met3 met4
+
+# Space the scheduler's outputs apart on met3
+# The registers of sch_enq_circuit and sch_res_circuit sit in the pipeline
+# and the dequeue logic, and their wires run to the east edge as buses of
+# repeated met3 wires side by side. Their coupling, which the wire estimate
+# does not foresee, made the worst paths after global routing to those pins
+# up to 6.2% faster estimated than extracted (run 89). The nets between each
+# sch_enq_ and sch_res_ pin and its register, through buffers and inverters,
+# get twice met3's spacing, and the worst path after global routing was then
+# within 4.4% (run 92).
+proc port_chain {bterm} {
+  set chain {}
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    lappend chain $net
+    set next "NULL"
+    set cells {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend cells [$iterm getInst]
+      }
+    }
+    if {[llength $cells] != 1} {
+      break
+    }
+    set inst [lindex $cells 0]
+    if {![regexp {__(buf|clkbuf|inv|clkinv)_} [[$inst getMaster] getName]]} {
+      break
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set next [$iterm getNet]
+      }
+    }
+    set net $next
+  }
+  return $chain
+}
+create_ndr -name port_spacing -spacing {met3 *2}
+set port_nets 0
+foreach bterm [$route_block getBTerms] {
+  if {![regexp {^sch_(enq|res)_} [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  foreach net [port_chain $bterm] {
+    assign_ndr -ndr port_spacing -net [$net getName]
+    incr port_nets
+  }
+}
+if {$port_nets == 0} {
+  error "route: no scheduler output nets found"
+}
+puts "route: $port_nets nets of the scheduler outputs get twice met3's spacing"
