@@ -216,6 +216,7 @@ foreach net_name {VDD VSS} {
 }
 
 # Solve again with the straps fed at their two ends
+set feeds_ends {}
 # The chip can reach the straps only at the block's west and east edges,
 # because the abstract blocks met5 everywhere else. This feed is the one that
 # loads the straps themselves, which carry no current when they are held at
@@ -236,11 +237,13 @@ foreach net_name {VDD VSS} {
             lassign $shape layer x0 y0 x1 y1
             set width [expr {min($x1 - $x0, $y1 - $y0)}]
             if {$x1 - $x0 >= $y1 - $y0} {
-                odb::dbBox_create $pin $layer $x0 $y0 [expr {$x0 + $width}] $y1
-                odb::dbBox_create $pin $layer [expr {$x1 - $width}] $y0 $x1 $y1
+                set ends [list [list $x0 $y0 [expr {$x0 + $width}] $y1] [list [expr {$x1 - $width}] $y0 $x1 $y1]]
             } else {
-                odb::dbBox_create $pin $layer $x0 $y0 $x1 [expr {$y0 + $width}]
-                odb::dbBox_create $pin $layer $x0 [expr {$y1 - $width}] $x1 $y1
+                set ends [list [list $x0 $y0 $x1 [expr {$y0 + $width}]] [list $x0 [expr {$y1 - $width}] $x1 $y1]]
+            }
+            foreach end $ends {
+                odb::dbBox_create $pin $layer {*}$end
+                dict lappend feeds_ends $net_name [list [$layer getName] {*}$end]
             }
             incr feeds 2
         }
@@ -257,8 +260,8 @@ foreach net_name {VDD VSS} {
 # Write the shapes of each supply
 # Each line gives a wire of the grid, a via with its number of cuts, an SRAM
 # supply pin shape, an SRAM outline, or a pin shape that held the supply in
-# the first solve (feed), in um. The report finds each resistor's width or
-# cuts from them.
+# the first solve (feed) or in the second (end), in um. The report finds each
+# resistor's width or cuts from them.
 proc microns {values} {
     global dbu
     lmap value $values {format %.4f [expr {double($value) / $dbu}]}
@@ -305,6 +308,11 @@ foreach net_name {VDD VSS} {
     foreach shape [dict get $feeds_held $net_name] {
         lassign $shape layer x0 y0 x1 y1
         puts $table [join [list $net_name feed $layer {*}[microns [list $x0 $y0 $x1 $y1]] 0] \t]
+        incr count
+    }
+    foreach shape [dict get $feeds_ends $net_name] {
+        lassign $shape layer x0 y0 x1 y1
+        puts $table [join [list $net_name end $layer {*}[microns [list $x0 $y0 $x1 $y1]] 0] \t]
         incr count
     }
 

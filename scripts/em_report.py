@@ -128,7 +128,7 @@ class Shapes:
         if kind == "sram":
             self.srams.append(shape)
             return
-        if kind == "feed":
+        if kind in ("feed", "end"):
             self.feeds.append(shape)
             return
         for i in range(int((x0 - TOLERANCE) // BUCKET), int((x1 + TOLERANCE) // BUCKET) + 1):
@@ -147,9 +147,9 @@ class Shapes:
                           if distance(shape[2], x, y) <= radius and shape not in found]
         return found
 
-    def held(self, layer, x, y):
-        """Whether a node lies on a pin shape that held the supply."""
-        return any(shape[1] == layer and inside(shape[2], x, y) for shape in self.feeds)
+    def held(self, kind, layer, x, y):
+        """Whether a node lies on a pin shape that held the supply in a solve."""
+        return any(shape[0] == kind and shape[1] == layer and inside(shape[2], x, y) for shape in self.feeds)
 
     def in_sram(self, box):
         xc = (box[0] + box[2]) / 2
@@ -176,7 +176,7 @@ def read_shapes(path, nets, layers):
             continue
         box = tuple(number(value, where) for value in row[3:7])
         cuts = int(number(row[7], where))
-        if kind in ("wire", "pin", "feed"):
+        if kind in ("wire", "pin", "feed", "end"):
             if key not in layers:
                 raise InputError(f"{where}: unknown layer {key}")
         elif kind == "via":
@@ -190,8 +190,8 @@ def read_shapes(path, nets, layers):
     for net, table in shapes.items():
         if not table.count["wire"] or not table.count["via"]:
             raise InputError(f"{path}: no wires or vias of {net}")
-        if not table.count["feed"]:
-            raise InputError(f"{path}: no feed shapes of {net}")
+        if not table.count["feed"] or not table.count["end"]:
+            raise InputError(f"{path}: no feed or end shapes of {net}")
     return shapes
 
 
@@ -237,16 +237,21 @@ def judge(args):
             # patches and the rings, so their sum is no measure of it
             feed_current = 0.0
             table = shapes[net]
+            held_kind = "feed" if feed == "straps" else "end"
+
+            # Find each resistor's shape
+            # The solver may split a long via into several resistors, each of
+            # which then stands for its share of the via's cuts.
+            resolved = []
+            via_resistors = defaultdict(int)
             for where, row in rows:
                 layer0, layer1 = row[0], row[3]
                 if layer0 not in metals or layer1 not in metals:
                     raise InputError(f"{where}: unparsed line, layers {layer0} and {layer1}")
                 x0, y0, x1, y1 = (number(row[i], where) for i in (1, 2, 4, 5))
                 current = abs(number(row[6], where)) * 1e3
-                if feed == "straps" and table.held(layer0, x0, y0) != table.held(layer1, x1, y1):
+                if table.held(held_kind, layer0, x0, y0) != table.held(held_kind, layer1, x1, y1):
                     feed_current += current
-
-                # Find the resistor's shape
                 if layer0 == layer1:
                     matches = [shape for shape in table.at("wire", layer0, x0, y0) if inside(shape[2], x1, y1)]
                     group = "grid"
@@ -258,31 +263,37 @@ def judge(args):
                     box = min((shape[2] for shape in matches), key=lambda b: min(b[2] - b[0], b[3] - b[1]))
                     size = min(box[2] - box[0], box[3] - box[1])
                     name = layer0
-                    limit = layers[layer0]["dc"]
+                    via = None
                 else:
                     lower, upper = sorted((layer0, layer1), key=lambda name: layers[name]["order"])
                     if metals.index(upper) != metals.index(lower) + 1:
                         raise InputError(f"{where}: via from {lower} to {upper} skips a layer")
-                    cut = next(name for name, layer in layers.items()
-                               if layers[lower]["order"] < layer["order"] < layers[upper]["order"] and layer["type"] == "CUT")
+                    name = next(name for name, layer in layers.items()
+                                if layers[lower]["order"] < layer["order"] < layers[upper]["order"]
+                                and layer["type"] == "CUT")
                     # The solver may put a via's nodes beside its box, at the
                     # nodes of the wires that it joins.
                     xm, ym = (x0 + x1) / 2, (y0 + y1) / 2
                     candidates = table.near("via", (lower, upper), xm, ym, args.via_reach)
                     if not candidates:
-                        raise InputError(f"{where}: {cut} resistor on no via of {net}")
+                        raise InputError(f"{where}: {name} resistor on no via of {net}")
                     shape = min(candidates, key=lambda shape: (distance(shape[2], xm, ym), shape[3]))
                     box = shape[2]
                     size = shape[3]
                     group = "sram" if table.in_sram(box) else "grid"
-                    name = cut
-                    limit = layers[cut]["dc"]
+                    via = (box, shape[3])
+                    via_resistors[via] += 1
+                limit = layers[name]["dc"]
                 if limit is None:
                     raise InputError(f"{where}: the LEF gives {name} no DCCURRENTDENSITY")
+                resolved.append((x0, y0, x1, y1, current, group, name, limit, box, size, via))
 
+            for x0, y0, x1, y1, current, group, name, limit, box, size, via in resolved:
                 # Keep the worst of each layer
+                if via is not None:
+                    size = size / via_resistors[via]
                 density = current / size
-                if layer0 == layer1:
+                if via is None:
                     place = ((x0 + x1) / 2, (y0 + y1) / 2)
                 else:
                     place = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
@@ -304,14 +315,15 @@ def judge(args):
                             continue
                         if rails[kind] is None or current > rails[kind]["current"]:
                             rails[kind] = record
+            split = sum(1 for count in via_resistors.values() if count > 1)
+            print(f"em_report: {net} {feed}: {split} vias split into several resistors")
 
-            # Check the total current where the straps hold the supply
-            if feed == "straps":
-                error = abs(feed_current - total_current) / total_current
-                print(f"em_report: {net} {feed}: {feed_current:.2f} mA leave the held pin shapes")
-                if error > 0.01:
-                    failures.append(f"{net}: {feed_current:.2f} mA enter the grid from its held pin shapes, "
-                                    f"not the {total_current:.2f} mA of the set power")
+            # Check the total current that leaves the held pin shapes
+            error = abs(feed_current - total_current) / total_current
+            print(f"em_report: {net} {feed}: {feed_current:.2f} mA leave the held pin shapes")
+            if error > 0.01:
+                failures.append(f"{net} ({feed}): {feed_current:.2f} mA enter the grid from its held pin shapes, "
+                                f"not the {total_current:.2f} mA of the set power")
 
     # Bound the signal nets' RMS current
     signals = read_table(directory / "signals.tsv", SIGNALS_HEADER)
@@ -357,7 +369,8 @@ def judge(args):
     else:
         lines.append("The LEF states no temperature for its limits.")
     lines.append("")
-    lines += ["Supply grid, worst segment of each layer (wires in mA/um, vias in mA per cut)", ""]
+    lines += ["Supply grid, worst segment of each layer (wires in mA/um, vias in mA per cut)",
+              "A via that the solver splits into several resistors gives each its share of the cuts.", ""]
     header = f"{'group':6} {'layer':6} {'net':4} {'feed':7} {'current mA':>10} {'width/cuts':>10} " \
              f"{'density':>8} {'limit':>7} {'used':>7}  place (um)"
     lines += [header, "-" * len(header)]
@@ -368,7 +381,7 @@ def judge(args):
                 record = worst.get((group, name, feed))
                 if record is None:
                     continue
-                size = f"{record['size']:.2f}" if layers[name]["type"] == "ROUTING" else f"{record['size']:.0f}"
+                size = f"{record['size']:.2f}" if layers[name]["type"] == "ROUTING" or record["size"] % 1 else f"{record['size']:.0f}"
                 lines.append(f"{group:6} {name:6} {record['net']:4} {feed:7} {record['current']:10.4f} {size:>10} "
                              f"{record['density']:8.4f} {record['limit']:7.2f} {record['used']:7.1%}  {record['place']}")
                 if record["used"] > 1:
