@@ -27,7 +27,7 @@ repair_on_routes {
 # The incremental updates after each repair keep the routes of the nets that
 # they did not touch, and left one gcell edge a track over the adjusted
 # capacity in runs 67 and 68, where the first route had ended with none.
-global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt -verbose
+global_route -congestion_iterations 30 -verbose
 estimate_parasitics -global_routing
 
 # Repair antennas below the rule's ratios

@@ -12,9 +12,10 @@ export FLOORPLAN_ASPECT = 1.5
 export FLOORPLAN_CHANNEL = 80
 # The row channel between the macro rows carries the register block and most
 # of the pipeline. At 300 um, global routing ended 7 tracks over at the middle
-# tables' read-port corners and where the channel meets the spine (run 71);
-# with the middle row moved 41 um down into the south band, a 347 um channel
-# ended with none (run 79).
+# tables' read-port corners and where the channel meets the spine (run 71).
+# 345 gives a 347 um channel once the rows snap to their grid, with the middle
+# row 41 um down in the south band; with the table channel's mouths kept clear
+# as well (flow/macros.tcl), global routing ends with none (run 84).
 export FLOORPLAN_ROW_CHANNEL = 345
 # The channel between the table columns carries the context pipeline's nets
 # between the row channel and the south band, where the middle row's write

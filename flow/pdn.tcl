@@ -56,6 +56,12 @@ foreach {west east} {0 1 2 3} {
     if {[dict get $macro row] ne "middle"} {
       continue
     }
+    foreach other $floorplan_macros {
+      if {[dict get $other row] eq "north" && [dict get $other column] == [dict get $macro column]
+          && [dict get $other x] != [dict get $macro x]} {
+        error "pdn: the macro rows differ in column [dict get $macro column], so a pair down its channel would cross a macro"
+      }
+    }
     set x [dict get $macro x]
     if {[dict get $macro column] == $west} {
       set width [expr {[[[ord::get_db] findMaster [dict get $macro master]] getWidth] / double([$block getDbUnitsPerMicron])}]

@@ -94,7 +94,11 @@ foreach ports $hub_ports {
 # Scheduler on the east edge, level with the channel between the macro rows,
 # or over the span that PINS_EAST_SPAN gives
 lassign $floorplan_row_channel channel_y0 channel_y1
-if {[info exists ::env(PINS_EAST_SPAN)] && [llength $::env(PINS_EAST_SPAN)] == 2} {
+if {[info exists ::env(PINS_EAST_SPAN)] && $::env(PINS_EAST_SPAN) ne ""} {
+  if {[llength $::env(PINS_EAST_SPAN)] != 2 || ![string is double -strict [lindex $::env(PINS_EAST_SPAN) 0]]
+      || ![string is double -strict [lindex $::env(PINS_EAST_SPAN) 1]]} {
+    error "pins: PINS_EAST_SPAN '$::env(PINS_EAST_SPAN)' is not two numbers"
+  }
   lassign $::env(PINS_EAST_SPAN) channel_y0 channel_y1
 }
 place_edge [ports_matching {^sch_}] east met3 $channel_y0 $channel_y1

@@ -76,6 +76,14 @@ foreach net [$route_block getNets] {
 }
 puts [format "route: %d nets of 100 um or more with under 1.5 ns of slack (%.0f um of pin boxes) held to met3 and met4" \
   [llength $late_nets] $late_length]
+if {[llength $late_nets] == 0} {
+  error "route: no late nets found to hold to met3 and met4"
+}
+set listing [open $::env(REPORTS_DIR)/route_layers_nets.txt w]
+foreach net $late_nets {
+  puts $listing [$net getName]
+}
+close $listing
 hold_nets_to_layers $late_nets met3 met4
 
 # Space the scheduler's outputs apart on met3
