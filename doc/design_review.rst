@@ -338,3 +338,95 @@ a wording fault of the plan.
        every run on record with 2.0's runs added; the margins after the tree
        guide the work.
      - ``make signoff-margins`` on 2.0's final run.
+
+Changes after run 79
+--------------------
+
+The changes that closed the overflow and the wire estimates (from commit
+``b3466f5`` to ``c622a2d``) were read in full against the requirements, and
+scripts on run 93's layout measured the met5 spacing of the patches, the pins
+against release 1.1's abstract and the nets that carry the scheduler's
+spacing rule. The met5 spacing (1.66 um between the supplies' patches, 3.6 um
+to the other supply's straps), the via4 enclosures and the 474 pins were
+found as planned. Of nine findings, seven were fixed and two are stated where
+they bear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 24
+     - The solver splits a 12-cut via4 column into about seven resistors, and
+       the electromigration report divided each one's current by all 12
+       cuts. The via4 beside an SRAM's drawing point read 38.3% where its
+       resistor's share of the cuts carries 90.3%.
+     - Serious
+     - The report gives each resistor its share of the via's cuts. The
+       90.3% stays open in ``signoff/pending``.
+     - ``tests/cases/em_report_split_bad``, and ``make em`` on run 93.
+   * - 25
+     - The report checked the current leaving the held pin shapes against the
+       set power only for the straps held, not for the feed at the strap
+       ends, which gives most of the worst items.
+     - Moderate
+     - ``flow/em.tcl`` writes the strap ends of the second solve, and both
+       solves are checked.
+     - ``tests/cases/em_report_bad``, and run 93's report (55.54 mA in both
+       solves).
+   * - 26
+     - The 44 um patches are sized to reach the one node where the solver
+       draws each SRAM's current, so their gain rests on that model.
+     - Moderate
+     - The plan and the integration notes say so, and give the remaining
+       via4 figure as the model's worst case.
+     - None beyond the documents.
+   * - 27
+     - With no overflow, the last global route's congestion report held an
+       earlier route's markers (GRT-1279), which would send an engineer
+       after nets that no longer overflow.
+     - Minor
+     - The last global route names no report file.
+     - The route log's final congestion table, quoted in the run record.
+   * - 28
+     - The scheduler outputs' spacing rule is set once before global routing
+       and checked by nothing after it. The detailed router leaves it at 3
+       places, and a later repair or ECO that splits one of those nets would
+       leave a net without it.
+     - Moderate
+     - The plan says so, and that a later ECO must give the rule to its new
+       nets. On run 93 all 252 nets carry it.
+     - None in the flow.
+   * - 29
+     - The nets held to met3 and met4 were not listed, and an empty selection
+       passed silently.
+     - Minor
+     - The route writes them to ``reports/route_layers_nets.txt`` and fails
+       on an empty list.
+     - Run 93 (520 nets).
+   * - 30
+     - A ``PINS_EAST_SPAN`` that is not two numbers fell back to the row
+       channel, which would move the ``sch_`` pins.
+     - Minor
+     - The pin step fails on it.
+     - ``make lef-compare`` against release 1.1's abstract.
+   * - 31
+     - The strap pairs down the table channels are placed from the middle
+       row's macros alone, and would cross a north macro if the rows'
+       columns ever differed.
+     - Minor
+     - The grid step fails if they differ.
+     - The grid step of every run.
+   * - 32
+     - A comment credited the closed overflow to run 79, a global routing
+       try, and the refit's message named its runs loosely; the refit's
+       +0.2% on run 88 was measured on a run in the fit.
+     - Minor
+     - The comment cites run 84. The run record lists the refit's runs, and
+       gives the final run's figures, measured on run 93, which the fit did
+       not read.
+     - ``runs/80_closing.rst``.

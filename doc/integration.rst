@@ -6,7 +6,7 @@ sky130 SRAM macros inside it. It is instantiated once, between the line-side
 cell hub and the uplink scheduler. Its ports and registers are specified in
 *Cell queue manager interface*. The block is built with 24 profiles, and its
 RTL takes no parameter at the chip level. These notes describe release 2.0,
-the 90 MHz speed grade, built on main (run 71, see the README), unless a row
+the 90 MHz speed grade, built on main (run 93, see the README), unless a row
 says otherwise.
 
 Release 2.0
@@ -28,7 +28,7 @@ Outline, pins      Unchanged: the same die and core, signal pins, layers and pin
                    checks against release 1.1's abstract
 Port timing        The same budgets in ns, now against 11.111 ns; the models meet
                    every budget at both corners by both readings (see Port timing)
-Power              91.4 mW on the sustained workload at 90 MHz (82.9 mW at 82 MHz)
+Power              90.8 mW on the sustained workload at 90 MHz (82.9 mW at 82 MHz)
 Spare cells        466 spare cells in 18 clusters for later metal-only changes
                    (see Spare cells)
 Views              Take release 2.0's views from ``make views`` on main; releases
@@ -123,10 +123,10 @@ Every port in scan shift                       20 ns         50 ns     29.63 ns
 ============================================== ============= ========= ==========
 
 Inside is the period less the outside delay and the uncertainty (0.37 ns for
-``clk``, 0.6 ns for ``hclk``). The port registers' clock arrives 3.84 ns after
-``clk`` at the block's pin at ss (1.41 ns at ff), and 1.94 ns after ``hclk``
-(0.73 ns at ff). Port register skew is at most 0.244 ns on ``clk`` and
-0.011 ns on ``hclk`` (release 1.1: 4.03 and 1.89 ns, 0.186 and 0.006 ns).
+``clk``, 0.6 ns for ``hclk``). The port registers' clock arrives 4.15 ns after ``clk`` at the
+block's pin at ss (1.56 ns at ff), and 1.83 ns after ``hclk`` (0.70 ns at
+ff). Port register skew is at most 0.168 ns on ``clk`` and 0.017 ns on
+``hclk`` (release 1.1: 4.03 and 1.89 ns, 0.186 and 0.006 ns).
 
 ``make views-check`` reads the timing models back and compares their port
 timing with these budgets. Setup and clock-to-output are the models' worst
@@ -144,7 +144,7 @@ the port registers:
 
 ``make views-check`` fails where either reading is below 0. The table gives
 the margin of the worst port of each group by both readings, for release 1.1
-at 12.195 ns (run 60's views) and release 2.0 at 11.111 ns (run 71's views).
+at 12.195 ns (run 60's views) and release 2.0 at 11.111 ns (run 93's views).
 Every figure of release 2.0 is 0 or more by both readings.
 
 .. list-table:: Model port timing margins against the budgets, mean reading / tree-end reading (ns)
@@ -157,90 +157,91 @@ Every figure of release 2.0 is 0 or more by both readings.
      - 2.0 at ff
    * - Hub inputs, setup
      - 0.934 / 0.879
-     - 1.367 / 1.277
+     - 1.142 / 1.154
      - 5.155 / 5.115
-     - 4.362 / 4.340
+     - 4.359 / 4.346
    * - Hub inputs, hold
      - 0.586 / 0.486
-     - 0.500 / 0.303
+     - 0.571 / 0.446
      - 0.122 / 0.086
-     - 0.094 / 0.027
+     - 0.133 / 0.083
    * - Hub outputs, clock to output
      - 4.314 / 4.214
-     - 3.390 / 3.193
+     - 3.527 / 3.402
      - 6.030 / 5.995
-     - 4.995 / 4.928
+     - 5.051 / 5.000
    * - Hub outputs, minimum
      - 0.695 / 0.650
-     - 0.608 / 0.529
+     - 0.636 / 0.659
      - 0.207 / 0.171
-     - 0.208 / 0.189
+     - 0.189 / 0.180
    * - Scheduler inputs, setup
      - 1.285 / 1.229
-     - 0.657 / 0.567
+     - 0.479 / 0.491
      - 4.268 / 4.229
-     - 3.252 / 3.230
+     - 3.186 / 3.173
    * - Scheduler inputs, hold
      - 0.861 / 0.761
-     - 1.185 / 0.987
+     - 1.113 / 0.989
      - 0.239 / 0.203
-     - 0.389 / 0.322
+     - 0.332 / 0.281
    * - Scheduler outputs, clock to output
      - 2.567 / 2.467
-     - 1.469 / 1.272
+     - 1.442 / 1.318
      - 4.659 / 4.624
-     - 3.561 / 3.494
+     - 3.526 / 3.475
    * - Scheduler outputs, minimum
      - 0.855 / 0.810
-     - 1.696 / 1.617
+     - 1.755 / 1.778
      - 0.230 / 0.193
-     - 0.577 / 0.557
+     - 0.587 / 0.578
    * - AHB inputs, setup
      - 6.083 / 6.116
-     - 7.178 / 7.167
+     - 7.081 / 7.128
      - 9.105 / 9.124
-     - 9.295 / 9.292
+     - 9.298 / 9.317
    * - AHB inputs, hold
      - 0.411 / 0.466
-     - 0.325 / 0.450
+     - 0.069 / 0.181
      - 0.093 / 0.100
-     - 0.068 / 0.100
+     - 0.069 / 0.100
    * - AHB outputs, clock to output
      - 8.852 / 8.907
-     - 8.862 / 8.988
+     - 8.789 / 8.901
      - 9.912 / 9.919
-     - 9.910 / 9.942
+     - 9.892 / 9.923
    * - AHB outputs, minimum
      - 0.788 / 0.832
-     - 0.857 / 0.856
+     - 0.862 / 0.919
      - 0.212 / 0.235
-     - 0.241 / 0.241
+     - 0.246 / 0.268
    * - Scan inputs in function, setup
      - 3.410 / 3.354
-     - 2.808 / 2.719
+     - 2.452 / 2.464
      - 5.645 / 5.605
-     - 4.717 / 4.695
+     - 4.626 / 4.613
    * - Scan inputs in function, hold
      - 0.616 / 0.516
-     - 0.759 / 0.562
+     - 0.861 / 0.736
      - 0.158 / 0.122
-     - 0.243 / 0.177
+     - 0.269 / 0.219
    * - Scan outputs in function, clock to output
      - 3.713 / 3.613
-     - 2.831 / 2.634
+     - 3.125 / 3.000
      - 5.796 / 5.760
-     - 4.799 / 4.732
+     - 4.918 / 4.868
    * - Scan outputs in function, minimum
      - 1.978 / 1.934
-     - 1.720 / 1.641
+     - 1.522 / 1.545
      - 0.605 / 0.569
-     - 0.522 / 0.502
+     - 0.461 / 0.452
 
 The hub inputs of release 2.0 are repaired 0.3 ns tighter in setup than
 their budget, and those registered at the pin 0.1 ns tighter in hold, in the
 flow only (*Cell queue manager plan*, section Speed grade 2.0). Their
-thinnest figure is hold at ff on ``ci_data[36]``, +0.094 ns by the mean
-reading and +0.027 ns from the tree's end. ``make hub-windows`` prints each
+thinnest figure is hold at ff on ``br_req_ready``, +0.133 ns by the mean
+reading and +0.083 ns from the tree's end. The thinnest of all is AHB input
+hold at ff, +0.069 ns by the mean reading. ``make hub-windows`` prints each
 hub input's window between hold at ff and setup at ss by both readings. The
 18 AHB inputs that the block does not read have no arc in the models, and
 ``scan_in[0]`` is timed against ``hclk``, because chain 0 starts with the
@@ -259,33 +260,35 @@ Supply       Layer Shapes
 
 Inside the block the met5 straps join met4 strap pairs over the middle of each
 macro column, at both ends of the core and in each macro channel, and the
-met4 straps join the met1 rails of the cell rows. The SRAMs' met4 rings join
-the met5 straps directly. Where a strap crosses a ring side, a met5 patch
-16 um tall runs along the ring side with four via4 cuts above and below the
-strap's own two. The patches lie inside the block over the macros and are
-not pins.
+met4 straps join the met1 rails of the cell rows. The pairs in the channels
+between the first two and the last two macro columns run the core's height.
+The SRAMs' met4 rings join the met5 straps directly. Where a strap crosses a
+ring side, a met5 patch up to 44 um long runs along the ring side with as
+many via4 cuts as fit above and below the strap's own two. The patches lie
+inside the block over the macros and are not pins.
 
 The chip must join every met5 strap of both supplies. The block is signed off
 against the specification's 3% static drop per rail with its met5 straps held
 at the supply (ideal sources on all 33 shapes), taking 4.4 mW for each SRAM.
-Run 71 measures 0.376% (6.77 mV). ``make em`` solves the grid again at 1.95 V
+Run 93 measures 0.308% (5.55 mV). ``make em`` solves the grid again at 1.95 V
 and 100 C with the workload's activity and 4.4 mW more for each SRAM
-(109.0 mW), once with the straps held and once fed only at their west and
-east ends. Fed at the ends, the worst drop is 15.8 mV on ``VSS`` (0.81% of
-1.95 V) against 7.7 mV with the straps held. The block therefore takes at most
-about 0.81% of a chip's 3% per rail, and leaves the rest to the chip's grid,
+(108.3 mW), once with the straps held and once fed only at their west and
+east ends. Fed at the ends, the worst drop is 15.4 mV on ``VSS`` (0.79% of
+1.95 V) against 6.3 mV with the straps held. The block therefore takes at most
+about 0.79% of a chip's 3% per rail, and leaves the rest to the chip's grid,
 if the chip joins every strap at both ends.
 
 Electromigration
 ~~~~~~~~~~~~~~~~
 
-``make em`` analyzed the supply grid and the signal wires of run 71's layout
+``make em`` analyzed the supply grid and the signal wires of run 93's layout
 against the current limits of the technology LEF, which are stated at 90 C.
 The plan holds every supply grid item to 54% of those limits: 0.68 for the
 derating to 100 C by Black's equation (activation energy 0.9 eV, current
-exponent 2), and 25% more for what the analysis estimates.
+exponent 2), and 25% more for what the analysis estimates. Where the solver
+splits a long via into several resistors, each counts its share of the cuts.
 
-.. list-table:: Worst currents against the limits (run 71's layout, ``make em``)
+.. list-table:: Worst currents against the limits (run 93's layout, ``make em``)
    :header-rows: 1
 
    * - Item
@@ -293,54 +296,53 @@ exponent 2), and 25% more for what the analysis estimates.
      - Fed at the ends
      - Limit
    * - met1 rail, worst segment
-     - 8.1%
+     - 8.0%
      - 8.8%
      - 2.8 mA/um
    * - Single-cut via from a rail towards the straps
-     - **55.7%**
-     - 50.8%
+     - 45.0%
+     - 41.1%
      - 0.29 mA a cut
    * - via2 in that stack
-     - 33.6%
-     - 30.7%
+     - 27.2%
+     - 24.8%
      - 0.48 mA a cut
    * - met4 strap
-     - 9.6%
-     - 10.0%
+     - 7.8%
+     - 9.8%
      - 6.8 mA/um
    * - via4 of the core grid
-     - 24.9%
-     - 17.5%
+     - 19.8%
+     - 18.1%
      - 2.49 mA a cut
-   * - met5 strap
-     - 0.0%
-     - 23.6%
+   * - met5 strap or patch
+     - 6.8%
+     - 32.8%
      - 10.17 mA/um
    * - SRAM ring on met4
-     - 19.9%
-     - **72.5%**
+     - 10.5%
+     - 41.1%
      - 6.8 mA/um
    * - via4 onto an SRAM ring
-     - 20.2%
-     - **59.3%**
+     - 24.1%
+     - **90.3%**
      - 2.49 mA a cut
-   * - Signal net, RMS bound, ``clknet_0_u_regs__00011_``
-     - 73.8%
+   * - Signal net, RMS bound, ``clknet_2_0_0_clk``
+     - 77.0%
      -
      - 0.854 mA
 
-The via4 onto the rings, 94.4% of the limit fed at the ends in release 1.1
-and about 104% at 90 MHz, is now at most 59.3%. Three items are over the 54%
-that the plan holds the grid to, all within the LEF's 90 C limits: the
-single-cut via from a met1 rail in the south band at x = 1,198 um (55.7%), and,
-with the straps fed only at their ends, the west side of the north queue
-table's ring at x = 59 um (72.5%, above the 68% that the 100 C derating
-allows) and its via4 (59.3%). That ring lies 43 um from the straps' west
-ends, and its patches let it carry current between straps, so a chip that
-feeds the straps at their west ends puts that current through it. The
-solver ties the SRAMs' pins to their ring sides, so the ring figures are
-overstated, but they are not analyzed further. Signal vias and peak
-currents have no limit in the LEF and are not analyzed.
+Every item is within the 54% but one. The via4 onto the west side of the
+middle queue table's ring at y = 734 um carries 90.3% of the LEF's limit with
+the straps fed only at their ends, within the 90 C limit but over the 68%
+that the 100 C derating allows. It lies beside the point where the solver
+draws that SRAM's whole current (5.65 mA), the middle of the ring's first
+side, and the nearest of the resistors into which the solver splits its
+12-cut column carries 3.85 mA. The macro draws its current along its rings,
+which the solver can't represent, so the figure is the model's worst case.
+A chip that feeds the straps at their west ends puts that ring's current
+through the west column's patches. Signal vias and peak currents have no
+limit in the LEF and are not analyzed.
 
 Test
 ----
@@ -382,28 +384,23 @@ Estimates
 The SRAM macros have a typical timing view only (tt, 1.80 V, 25 C), which
 stands in at both sign-off corners. These figures are therefore estimates:
 every path that starts or ends at an SRAM, the checks at the SRAM inputs,
-the block's power (91.4 mW on the sustained workload, of which the SRAMs'
-views give 68.7 mW), its IR drop and the electromigration figures. The SRAM
+the block's power (90.8 mW on the sustained workload, of which the SRAMs
+take 68.7 mW: 33.5 mW from their views and the 4.4 mW each that the limits
+add), its IR drop and the electromigration figures. The SRAM
 views' timing tables end at an input slew of 0.04 ns, which no pin of the
 block reaches at the slow corner, so the checks at the SRAM inputs are
 extrapolated from those tables (see *Cell queue manager plan*, section Sizes
 and margins). With the SRAM reads at the plan's slow-corner estimate, 2.1
-times their typical view, setup at ss is +0.357 ns (``make
-sram-read-estimate``), against +0.740 ns at sign-off.
+times their typical view, setup at ss is +0.540 ns (``make
+sram-read-estimate``), against +0.655 ns at sign-off.
 
 Open at release
 ---------------
 
-``signoff/pending`` lists what is open at release 2.0:
-
-* global routing ends with 7 tracks over the adjusted capacity, at the middle
-  tables' read-port corners and where the row channel crosses the spine;
-  detailed routing converges with no violation;
-* the two worst setup paths after global routing, two bits of one discard
-  counter, are estimated 7.76% slower than extracted, against the flow's 5%;
-* the three supply grid items over 54% of the LEF's limit (see Electromigration).
-
-None of them fails a check of the sign-off command.
+``signoff/pending`` lists what is open at release 2.0: the via4 onto the
+middle queue table's ring at 90.3% of the LEF's limit with the straps fed at
+their ends, over the 54% that the plan holds the grid to (see
+Electromigration). It fails no check of the sign-off command.
 
 Hand-off views
 --------------
@@ -412,7 +409,7 @@ Hand-off views
 layout and the parasitics that the sign-off command extracts from it, so it
 runs after ``make signoff``. It then reads every view back
 (``make views-check``). ``make lef-compare LEF_BASE=<release 1.1's cqm.lef>``
-compares the abstract with release 1.1's: on run 71 the outline, the 472
+compares the abstract with release 1.1's: on run 93 the outline, the 472
 signal pins with their order along each edge, and all 33 straps of each
 supply are equal.
 

@@ -1144,10 +1144,11 @@ inputs registered at the pin 0.1 ns tighter in hold. The inputs that feed
 logic keep the flow's hold target, because their delay cells would land on
 the net that the logic shares: given to all 150 inputs, it put 0.73 ns of
 delay cells on ``ci_valid``'s net. The sign-off command and the views read
-the budgets as the constraints set them. Run 71's views give the hub inputs
-+1.367 / +1.277 ns of setup at ss and +0.094 / +0.027 ns of hold at ff by the
-mean and tree-end readings, against -0.150 / -0.205 and +0.122 / +0.086 ns
-in release 1.1's views taken at 11.111 ns.
+the budgets as the constraints set them. Run 93's views give the hub inputs
++1.142 / +1.154 ns of setup at ss and +0.133 / +0.083 ns of hold at ff by the
+mean and tree-end readings (run 71's: +1.367 / +1.277 and +0.094 / +0.027 ns),
+against -0.150 / -0.205 and +0.122 / +0.086 ns in release 1.1's views taken
+at 11.111 ns.
 
 Floorplan and routing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1177,6 +1178,44 @@ That track came from the repairs after global routing. The first route ended
 with none, and the incremental updates after each repair kept the routes of
 the nets that they did not touch. The flow therefore routes every net again
 once the repairs are done, and run 69 ends global routing with no overflow.
+
+The RTL changes after run 69 brought back 7 tracks (run 71), at the middle
+tables' read-port corners and where the row channel crosses the spine. The
+final layout takes two more changes against them. The middle row moves 41 um
+down into the south band, so that the row channel is 347 um
+(``FLOORPLAN_ROW_CHANNEL`` 345) and the south band 475 um. Soft blockages
+keep 20 um of both mouths of the channel between the table columns free of
+logic: the pipeline's nets fan out of its top mouth into the row channel, and
+the north frame table's write data runs through its bottom mouth into the
+south band. With logic placed up to the mouths, global routing kept a track
+over at one mouth or the other (runs 80 to 82), and with both clear it ends
+with none (run 84). The ``sch_`` pins stay at release 1.1's span
+(``PINS_EAST_SPAN``, y 973.70 to 1,279.34 um), inside the taller channel.
+
+Wire estimates
+~~~~~~~~~~~~~~
+
+The flow deliverables bound the wire estimates on the final run. On run 84
+the 100 worst paths after global routing were up to 9.4% slower estimated
+than extracted. Global routing laid long wires of those paths on met1 and
+met2, where detailed routing took met3 and met4, with a sixth of the
+resistance. Before global routing the flow therefore holds the nets of 100 um
+or more whose driver has under 1.5 ns of setup slack on the placement
+estimate to met3 and met4 in both routers (520 nets in the final run, listed
+in ``reports/route_layers_nets.txt``). The router's own command for that is
+in the tools' hook. The layer RC is fitted again over run 88 and the runs on
+record (``make rc-fit``).
+
+The ``sch_enq_`` and ``sch_res_`` outputs leave registers in the pipeline and
+the dequeue logic, and their repeated wires run to the east edge side by side
+on met3. Their coupling, which the estimate does not foresee, made two of
+those paths 6.2% and 5.7% faster estimated than extracted (run 89). The 252
+nets from each such pin back to its register get a non-default rule with
+twice met3's spacing, and the final run's worst path is then within 4.4%. The
+detailed router leaves the rule at 3 places and writes 450 um of those nets
+as taper near pins, and the sign-off command's routing check holds them to
+the LEF's spacing. Nothing checks the rule after a repair that would split
+one of these nets, so a later ECO on them must give the rule to its new nets.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1238,60 +1277,73 @@ In release 1.1 the two via4 cuts where a 3.2 um met5 strap crosses an SRAM's
 1.74 um met4 ring side carry 94.4% of the limit fed at the ends, and about
 104% at 90 MHz. Only one column of two cuts fits across the ring side. The
 core straps are the block's supply pins and stay as they are, so a met5 patch
-16 um tall runs along the ring side at each crossing, with a column of four
-cuts above and below the strap's own two. pdngen cuts its straps around any
-other met5 that it finds, so the patches and their vias are added after the
-grid is built (``flow/pdn_ring_vias.tcl``). The patches are not pins, and the
-abstract comparison with release 1.1 lists them as the extra met5 over the
-macros that the outline allows.
+runs along the ring side at each crossing, with a column of cuts above and
+below the strap's own two. pdngen cuts its straps around any other met5 that
+it finds, so the patches and their vias are added after the grid is built
+(``flow/pdn_ring_vias.tcl``). The patches are not pins, and the abstract
+comparison with release 1.1 lists them as the extra met5 over the macros that
+the outline allows.
+
+The solver of ``make em`` draws each SRAM's whole current at one node of its
+ring, the middle of the ring's first side, which can lie 27 um from the
+nearest strap of its supply. With 16 um patches and four cuts a column (run
+71) the ring's met4 beside that node carried 72.5% of its limit fed at the
+ends. The final layout's patches are 44 um long, with as many cuts as fit, and
+reach past the node; they keep 3.6 um from the other supply's straps and the
+1.66 um between the ring sides from the other supply's patches, over met5's
+1.6 um spacing. Met4 strap pairs now also run the core's height down the
+channels between the first two and the last two macro columns, which halves
+the south band's rail spans beside them.
+
+The solver splits a column of 12 cuts into about seven resistors, and the
+report gives each its share of the cuts. On run 93 every grid item is within
+54% but one. The via4 beside the drawing node of the west column's middle
+SRAM reads 90.3% fed at the ends (24.1% with the straps held): the nearest of
+its column's resistors carries 3.85 mA of the SRAM's 5.65 mA. The macro draws
+its current along its rings, which the solver can't represent, so this is the
+model's worst case, and it stays open. Columns built of vias of four cuts,
+which the solver takes whole, read 46.2% on a trial layout (run 95), but they
+change no metal, only how the solver divides the same cuts, and they moved the
+placement and reopened the overflow, so they were not taken.
 
 Measured results of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run 71, ``make signoff SIGNOFF_ARGS=--record`` on commit ``9216498``, is the
-final run. Figures through the SRAMs, power, IR drop and the currents are
-estimates.
+Run 93, ``make signoff SIGNOFF_ARGS=--record`` on commit ``c622a2d``, is the
+final run. Its layout rebuilds byte for byte from the later commits, which
+change checks, reports and documents only. Figures through the SRAMs, power,
+IR drop and the currents are estimates.
 
 ================================================== ========================== ==============================
-Figure                                             Target                     Run 71
+Figure                                             Target                     Run 93
 ================================================== ========================== ==============================
-Setup slack, ``func``, ss                          0 ns or more at 11.111 ns  +0.740 ns
-Setup slack at ss, SRAM reads at the estimate      0 ns or more               +0.357 ns
-Hold slack, ``func``, ff                           0 ns or more               +0.094 ns
-Setup and hold slack, ``shift``                    0 ns or more at 50 ns      +2.321 ns, +0.094 ns
+Setup slack, ``func``, ss                          0 ns or more at 11.111 ns  +0.655 ns
+Setup slack at ss, SRAM reads at the estimate      0 ns or more               +0.540 ns
+Hold slack, ``func``, ff                           0 ns or more               +0.096 ns
+Setup and hold slack, ``shift``                    0 ns or more at 50 ns      +3.543 ns, +0.096 ns
 Enqueue and dequeue throughput, workload           12.8 Mcells/s or more      12.86 Mcells/s each way
 Dequeue command to buffer read request             5 cycles or fewer          5 cycles
-Port budgets in the models, both readings          0 ns or more               +0.068 ns, +0.027 ns
+Port budgets in the models, both readings          0 ns or more               +0.069 ns, +0.083 ns
 Standard cells, synthesized                        at most 68,000             26,135
 Outline                                            release 1.1's              the same, 46.09% at the
-                                                                              floorplan, 50.7% routed
-Static IR drop, worst rail                         3% or less                 0.376% (6.77 mV)
-Power, sustained workload                                                     91.4 mW
-Supply grid currents                               54% of the LEF's limit     55.7% held, 72.5% end-fed
-Estimated capacitance, nets over 100 um            within 10% of extracted    +1.3% placed, +1.7% routed
-Delay of the 100 worst paths after global routing  within 5% of extracted     at most +7.76%
-Overflow after global routing                      none                       7 tracks on 7 gcell edges
+                                                                              floorplan, 50.5% routed
+Static IR drop, worst rail                         3% or less                 0.308% (5.55 mV)
+Power, sustained workload                                                     90.8 mW
+Supply grid currents                               54% of the LEF's limit     45.0% held; 90.3% end-fed
+                                                                              at one SRAM ring via4, 41.1%
+                                                                              elsewhere
+Estimated capacitance, nets over 100 um            within 10% of extracted    +3.3% placed, +0.2% routed
+Delay of the 100 worst paths after global routing  within 5% of extracted     -4.36% from the startpoint,
+                                                                              +1.80% at the endpoint
+Overflow after global routing                      none                       none
 DRC and LVS                                        clean                      clean, SRAMs as black boxes
 ================================================== ========================== ==============================
 
-Three targets of this section are missed and stay open. Global routing of
-run 71 ends with 7 tracks over the adjusted capacity. The first route, not
-the repairs, left them, at the middle tables' read-port corners, where the
-read address drivers stand, and where the row channel crosses the spine.
-Run 69, the same flow on the RTL before the last change, ended with none. On
-run 71's database, routes with less met1 to met3 reserve, with more rounds,
-without the spine straps' via stacks, or with no timing weight still left 1
-to 6 tracks, and placement runs with a band kept free along the tables' read
-edges (7 tracks) and with the pipeline held in the row channel (global
-routing failed) did worse. The two paths whose estimate is 7.76% slower than
-extracted end at two bits of one discard counter
-(``u_regs.g_profile[17].mid_value``), whose 32 flops lie from the south band
-(y 528 um) up the lower spine to the row channel (y 1,020 um). The worst path
-after global routing starts at bit 25 and crosses four repeaters on long
-wires (0.05 to 0.10 pF each) that pass the spine's mouth, one of the places
-where global routing is tightest, and their estimate is heavier than their
-extraction. The bank's spread was not mended. The supply grid misses are given in *Integration
-notes*, section Electromigration.
+One target of this section stays open: the via4 beside the point where the
+solver of ``make em`` draws the west column's middle SRAM's current, at 90.3%
+of the LEF's limit with the straps fed at their ends (see Power grid and
+electromigration). Runs 80 to 92 closed the overflow and the wire estimates
+(``runs/80_closing.rst``).
 
 Size by unit
 ------------

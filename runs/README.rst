@@ -232,7 +232,9 @@ the global routing step's after its repair, or the sign-off command's where
 marked s, or the clock tree step's where marked c (a run whose global routing
 failed). Runs 73 to 79 are tries against the overflow in scratch folders,
 none kept: 73 is a set of global routes of run 71's database, 74 and 75 ran
-before run 72, and 76 to 79 after it. Overflow is what global routing left before detailed routing.
+before run 72, and 76 to 79 after it. Runs marked scratch from 80 on ran in
+worktrees of main; a change that they tried and that main took is named in
+the next run on main. Overflow is what global routing left before detailed routing.
 Cells are the synthesized cells, buffers and ties aside.
 
 ===== ========================================================== ======================== ========= ========== ========= ========= ====
@@ -260,6 +262,30 @@ Run   Change                                                     Stage reached  
 77    scratch, ``462b209`` with the register block in a region   global routing, failed   26,133                         73,007
 78    scratch, ``462b209`` with a 326 um row channel             global routing           26,133    0.657      0.100     2
 79    scratch, ``462b209`` with a 347 um row channel             global routing           26,133    0.762      0.100     none
+80    347 um row channel, pins held, channel strap pairs, 44 um  GDS                      26,133    0.851      0.116     1         0
+      patches
+81    scratch, 80 without the channel strap pairs                GDS                      26,133    1.011      -0.084    1         0
+82    scratch, 80 with the table channel's top mouth clear       GDS                      26,133    0.993      0.001     1         0
+83    scratch, 80 with half density over that mouth              detailed placement,      26,133
+                                                                 failed
+84    scratch, 80 with both mouths of the table channel clear    GDS                      26,133    0.838      0.100     none      0
+85    scratch, 84 with both mouths of the lower spine clear      GDS                      26,133    0.788      0.117     1         0
+86    ``e958b69``: 84 on main, byte for byte                     GDS                      26,133    0.838      0.100     none      0
+87    scratch, 86 with long late nets held to met3 and met4      GDS, correlation         26,133    0.993      0.093     none      0
+88    ``9821581`` (87's layout), ``make signoff`` stopped in     sign-off, stopped        26,133    0.993      0.093     none      0
+      the DRC deck; its tables fed the refit
+89    scratch, 87 with the layer RC refitted                     GDS, correlation         26,133    0.704      0.111     none      0
+90    scratch, 89 with twice the spacing on every port net       GDS                      26,133    0.745      0.111     1         0
+91    scratch, 89 with enqueue event registers of their own      GDS                      not read  1.039      0.112     9         0
+      (RTL)
+92    scratch, 89 with twice met3's spacing on the scheduler's   GDS, correlation         26,133    0.700      0.110     none      0
+      enqueue and result outputs
+93    ``c622a2d``: 92 on main, byte for byte                     sign-off, passed, views  26,133    0.700      0.110     none      0
+                                                                                                    0.655 s    0.096 s
+94    scratch, 93 with ring via columns of four cuts             GDS                      26,133    not read   not read  2         0
+95    scratch, 94 with a met4 rectangle over each column         GDS, ``make em``         26,133    1.000      0.102     3         0
+96    scratch, 94 with a 361 um row channel                      GDS, correlation         26,133    0.510      0.105     none      0
+97    scratch, 93 with the ring vias renamed                     GDS                      26,133    0.700      0.110     none      0
 ===== ========================================================== ======================== ========= ========== ========= ========= ====
 
 The records below give the cause and fix of each run that decided something.
@@ -290,5 +316,8 @@ The records below give the cause and fix of each run that decided something.
 - ``61_release.rst``: release 1.1 rebuilt from a clean checkout with release
   1.0, and both releases' views read back (run 61).
 - ``64_speed_grade.rst``: release 2.0 at 11.111 ns, from release 1.1's RTL
-  to the final run and its clean-checkout rebuild (runs 64 to 72), and the
-  tries against the overflow (runs 73 to 79).
+  to the first final run and its clean-checkout rebuild (runs 64 to 72), and
+  the tries against the overflow (runs 73 to 79).
+- ``80_closing.rst``: the overflow and the wire estimates closed, the supply
+  grid changed, the final run of release 2.0, and the electromigration
+  report corrected (runs 80 to 98).

@@ -20,19 +20,19 @@ cqm_90mhz,bench_dequeue_mcells_per_s,12.86
 cqm_90mhz,bench_dequeue_to_read_cycles,5
 cqm_90mhz,bench_enqueue_event_cycles,5
 cqm_90mhz,bench_enqueue_mcells_per_s,12.86
-cqm_90mhz,cell_area_um2,467898
+cqm_90mhz,cell_area_um2,456117
 cqm_90mhz,core_area_um2,4.86374e+06
 cqm_90mhz,die_area_um2,4.9812e+06
 cqm_90mhz,excepted_endpoints,8874
 cqm_90mhz,exceptions,10
-cqm_90mhz,hold_slack_ns,0.094311
+cqm_90mhz,hold_slack_ns,0.095632
 cqm_90mhz,max_delays_ns,11.111
 cqm_90mhz,period_ns,11.111
-cqm_90mhz,power_mw,91.4094
-cqm_90mhz,setup_slack_ns,0.7403
+cqm_90mhz,power_mw,90.7978
+cqm_90mhz,setup_slack_ns,0.655467
 cqm_90mhz,synth_cells,26135
 cqm_90mhz,timed_endpoints,38133
-cqm_90mhz,wire_length_um,2.845e+06
+cqm_90mhz,wire_length_um,2.60287e+06
 cqm_eco1,bench_dequeue_mcells_per_s,11.71
 cqm_eco1,bench_dequeue_to_read_cycles,5
 cqm_eco1,bench_enqueue_event_cycles,5
