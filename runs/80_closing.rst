@@ -221,3 +221,27 @@ not the database's contents: any change to them moves the placement, and so
 the overflow and the estimates, which runs 84 and 92 had closed at small
 margins. The grouped columns were not taken, and the via4 at 90.3% stays open
 as the solver's worst case.
+
+Run 98: release 2.0 from a clean checkout
+-----------------------------------------
+
+Run 98 is ``make signoff`` and then ``make views RUN=98`` on a fresh clone of
+the release commit ``691b3e6`` with an empty build folder. It rebuilt run
+93's layout byte for byte::
+
+    763792aa2b4fc526f6e72124f1218f3619fdd9f09874807d9de682bd72d6cbd2  build/flow/results/final.def
+
+and every verdict and figure agreed with run 93 and with the README::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 2599 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS cqm_90mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  em: Result: PASS
+    PASS  budgets: liberty_ports: PASS: smallest margin 0.069 ns, AHB input hold at ff_n40C_1v95; at the tree's end 0.083 ns, hub input hold at ff_n40C_1v95
+
+All nine parts of ``make signoff`` and all eight view read-back parts passed.
+Its electromigration report (with the corrected count of cuts, 90.3% at the
+one via4), its models' port budget table and its abstract equal run 93's,
+and ``make lef-compare`` against release 1.1's abstract passed again. It took
+57 minutes on eight threads.

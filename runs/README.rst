@@ -286,6 +286,8 @@ Run   Change                                                     Stage reached  
 95    scratch, 94 with a met4 rectangle over each column         GDS, ``make em``         26,133    1.000      0.102     3         0
 96    scratch, 94 with a 361 um row channel                      GDS, correlation         26,133    0.510      0.105     none      0
 97    scratch, 93 with the ring vias renamed                     GDS                      26,133    0.700      0.110     none      0
+98    ``691b3e6`` (release 2.0) from a clean checkout, run 93    sign-off, passed, views  26,133    0.700      0.110     none      0
+                                                                                                    0.655 s    0.096 s
 ===== ========================================================== ======================== ========= ========== ========= ========= ====
 
 The records below give the cause and fix of each run that decided something.
