@@ -226,104 +226,106 @@ def judge(args):
     worst = {}
     rails = {"all": None, "long": None}
     failures = []
-    for net in args.nets:
-        for feed in args.feeds:
-            path = directory / f"{net}.{feed}.current.csv"
-            rows = read_table(path, CURRENT_HEADER)
-            print(f"em_report: {net} {feed}: {len(rows)} resistors")
-            # Current that leaves the held pin shapes, through the resistors
-            # with one node on them: with met5 patches beside the straps, the
-            # vias into met5 also carry current up and down again between the
-            # patches and the rings, so their sum is no measure of it
-            feed_current = 0.0
-            table = shapes[net]
-            held_kind = "feed" if feed == "straps" else "end"
+    solves = [(net, feed, draw) for draw in args.draws for feed in args.feeds for net in args.nets]
+    for net, feed, draw in solves:
+        suffix = "" if draw == "macro" else f".{draw}"
+        path = directory / f"{net}.{feed}{suffix}.current.csv"
+        rows = read_table(path, CURRENT_HEADER)
+        print(f"em_report: {net} {feed} {draw}: {len(rows)} resistors")
+        # Current that leaves the held pin shapes, through the resistors
+        # with one node on them: with met5 patches beside the straps, the
+        # vias into met5 also carry current up and down again between the
+        # patches and the rings, so their sum is no measure of it
+        feed_current = 0.0
+        table = shapes[net]
+        held_kind = "feed" if feed == "straps" else "end"
 
-            # Find each resistor's shape
-            # The solver may split a long via into several resistors, each of
-            # which then stands for its share of the via's cuts.
-            resolved = []
-            via_resistors = defaultdict(int)
-            for where, row in rows:
-                layer0, layer1 = row[0], row[3]
-                if layer0 not in metals or layer1 not in metals:
-                    raise InputError(f"{where}: unparsed line, layers {layer0} and {layer1}")
-                x0, y0, x1, y1 = (number(row[i], where) for i in (1, 2, 4, 5))
-                current = abs(number(row[6], where)) * 1e3
-                if table.held(held_kind, layer0, x0, y0) != table.held(held_kind, layer1, x1, y1):
-                    feed_current += current
-                if layer0 == layer1:
-                    matches = [shape for shape in table.at("wire", layer0, x0, y0) if inside(shape[2], x1, y1)]
-                    group = "grid"
-                    if not matches:
-                        matches = [shape for shape in table.at("pin", layer0, x0, y0) if inside(shape[2], x1, y1)]
-                        group = "sram"
-                    if not matches:
-                        raise InputError(f"{where}: {layer0} resistor on no shape of {net}")
-                    box = min((shape[2] for shape in matches), key=lambda b: min(b[2] - b[0], b[3] - b[1]))
-                    size = min(box[2] - box[0], box[3] - box[1])
-                    name = layer0
-                    via = None
-                else:
-                    lower, upper = sorted((layer0, layer1), key=lambda name: layers[name]["order"])
-                    if metals.index(upper) != metals.index(lower) + 1:
-                        raise InputError(f"{where}: via from {lower} to {upper} skips a layer")
-                    name = next(name for name, layer in layers.items()
-                                if layers[lower]["order"] < layer["order"] < layers[upper]["order"]
-                                and layer["type"] == "CUT")
-                    # The solver may put a via's nodes beside its box, at the
-                    # nodes of the wires that it joins.
-                    xm, ym = (x0 + x1) / 2, (y0 + y1) / 2
-                    candidates = table.near("via", (lower, upper), xm, ym, args.via_reach)
-                    if not candidates:
-                        raise InputError(f"{where}: {name} resistor on no via of {net}")
-                    shape = min(candidates, key=lambda shape: (distance(shape[2], xm, ym), shape[3]))
-                    box = shape[2]
-                    size = shape[3]
-                    group = "sram" if table.in_sram(box) else "grid"
-                    via = (box, shape[3])
-                    via_resistors[via] += 1
-                limit = layers[name]["dc"]
-                if limit is None:
-                    raise InputError(f"{where}: the LEF gives {name} no DCCURRENTDENSITY")
-                resolved.append((x0, y0, x1, y1, current, group, name, limit, box, size, via))
+        # Find each resistor's shape
+        # The solver may split a long via into several resistors, each of
+        # which then stands for its share of the via's cuts.
+        resolved = []
+        via_resistors = defaultdict(int)
+        for where, row in rows:
+            layer0, layer1 = row[0], row[3]
+            if layer0 not in metals or layer1 not in metals:
+                raise InputError(f"{where}: unparsed line, layers {layer0} and {layer1}")
+            x0, y0, x1, y1 = (number(row[i], where) for i in (1, 2, 4, 5))
+            current = abs(number(row[6], where)) * 1e3
+            if table.held(held_kind, layer0, x0, y0) != table.held(held_kind, layer1, x1, y1):
+                feed_current += current
+            if layer0 == layer1:
+                matches = [shape for shape in table.at("wire", layer0, x0, y0) if inside(shape[2], x1, y1)]
+                group = "grid"
+                if not matches:
+                    matches = [shape for shape in table.at("pin", layer0, x0, y0) if inside(shape[2], x1, y1)]
+                    group = "sram"
+                if not matches:
+                    raise InputError(f"{where}: {layer0} resistor on no shape of {net}")
+                box = min((shape[2] for shape in matches), key=lambda b: min(b[2] - b[0], b[3] - b[1]))
+                size = min(box[2] - box[0], box[3] - box[1])
+                name = layer0
+                via = None
+            else:
+                lower, upper = sorted((layer0, layer1), key=lambda name: layers[name]["order"])
+                if metals.index(upper) != metals.index(lower) + 1:
+                    raise InputError(f"{where}: via from {lower} to {upper} skips a layer")
+                name = next(name for name, layer in layers.items()
+                            if layers[lower]["order"] < layer["order"] < layers[upper]["order"]
+                            and layer["type"] == "CUT")
+                # The solver may put a via's nodes beside its box, at the
+                # nodes of the wires that it joins.
+                xm, ym = (x0 + x1) / 2, (y0 + y1) / 2
+                candidates = table.near("via", (lower, upper), xm, ym, args.via_reach)
+                if not candidates:
+                    raise InputError(f"{where}: {name} resistor on no via of {net}")
+                shape = min(candidates, key=lambda shape: (distance(shape[2], xm, ym), shape[3]))
+                box = shape[2]
+                size = shape[3]
+                group = "sram" if table.in_sram(box) else "grid"
+                via = (box, shape[3])
+                via_resistors[via] += 1
+            limit = layers[name]["dc"]
+            if limit is None:
+                raise InputError(f"{where}: the LEF gives {name} no DCCURRENTDENSITY")
+            resolved.append((x0, y0, x1, y1, current, group, name, limit, box, size, via))
 
-            for x0, y0, x1, y1, current, group, name, limit, box, size, via in resolved:
-                # Keep the worst of each layer
-                if via is not None:
-                    size = size / via_resistors[via]
-                density = current / size
-                if via is None:
-                    place = ((x0 + x1) / 2, (y0 + y1) / 2)
-                else:
-                    place = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
-                record = {"net": net, "feed": feed, "current": current, "size": size, "density": density,
-                          "limit": limit, "used": density / limit, "place": f"({place[0]:.2f}, {place[1]:.2f})"}
-                key = (group, name, feed)
-                if key not in worst or record["used"] > worst[key]["used"]:
-                    worst[key] = record
+        for x0, y0, x1, y1, current, group, name, limit, box, size, via in resolved:
+            # Keep the worst of each layer
+            if via is not None:
+                size = size / via_resistors[via]
+            density = current / size
+            if via is None:
+                place = ((x0 + x1) / 2, (y0 + y1) / 2)
+            else:
+                place = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+            record = {"net": net, "feed": feed, "draw": draw, "current": current, "size": size,
+                      "density": density, "limit": limit, "used": density / limit,
+                      "place": f"({place[0]:.2f}, {place[1]:.2f})"}
+            key = (group, name, feed, draw)
+            if key not in worst or record["used"] > worst[key]["used"]:
+                worst[key] = record
 
-                # Keep the worst rail segment, and the worst in long spans
-                if group == "grid" and name == args.rail_layer:
-                    left, right = rail_span(table, box, (x0 + x1) / 2)
-                    start = box[0] if left is None else left
-                    end = box[2] if right is None else right
-                    record = dict(record, rail_y=(box[1] + box[3]) / 2, left=left, right=right,
-                                  span=end - start, rail=(box[0], box[2]))
-                    for kind in ("all", "long"):
-                        if kind == "long" and record["span"] < args.long_span:
-                            continue
-                        if rails[kind] is None or current > rails[kind]["current"]:
-                            rails[kind] = record
-            split = sum(1 for count in via_resistors.values() if count > 1)
-            print(f"em_report: {net} {feed}: {split} vias split into several resistors")
+            # Keep the worst rail segment, and the worst in long spans
+            if group == "grid" and name == args.rail_layer:
+                left, right = rail_span(table, box, (x0 + x1) / 2)
+                start = box[0] if left is None else left
+                end = box[2] if right is None else right
+                record = dict(record, rail_y=(box[1] + box[3]) / 2, left=left, right=right,
+                              span=end - start, rail=(box[0], box[2]))
+                for kind in ("all", "long"):
+                    if kind == "long" and record["span"] < args.long_span:
+                        continue
+                    if rails[kind] is None or current > rails[kind]["current"]:
+                        rails[kind] = record
+        split = sum(1 for count in via_resistors.values() if count > 1)
+        print(f"em_report: {net} {feed} {draw}: {split} vias split into several resistors")
 
-            # Check the total current that leaves the held pin shapes
-            error = abs(feed_current - total_current) / total_current
-            print(f"em_report: {net} {feed}: {feed_current:.2f} mA leave the held pin shapes")
-            if error > 0.01:
-                failures.append(f"{net} ({feed}): {feed_current:.2f} mA enter the grid from its held pin shapes, "
-                                f"not the {total_current:.2f} mA of the set power")
+        # Check the total current that leaves the held pin shapes
+        error = abs(feed_current - total_current) / total_current
+        print(f"em_report: {net} {feed} {draw}: {feed_current:.2f} mA leave the held pin shapes")
+        if error > 0.01:
+            failures.append(f"{net} ({feed}, {draw}): {feed_current:.2f} mA enter the grid from its held pin shapes, "
+                            f"not the {total_current:.2f} mA of the set power")
 
     # Bound the signal nets' RMS current
     signals = read_table(directory / "signals.tsv", SIGNALS_HEADER)
@@ -362,7 +364,14 @@ def judge(args):
               f"SRAMs at their workload power and {conditions['sram_added_mw']} mW more, scaled to the supply.",
               f"{conditions['sram_fed_cells']} cells fed by SRAM read ports count leakage only.",
               f"Total power {float(conditions['total_power_w']) * 1e3:.2f} mW, {total_current:.2f} mA per supply.",
-              "Feeds: straps = met5 straps held at the supply, ends = straps fed at their two ends."]
+              "Feeds: straps = met5 straps held at the supply, ends = straps fed at their two ends.",
+              "Draws: macro = the solver's own model of an SRAM, its whole current at one node that joins the",
+              "middles of the SRAM's pin shapes on the supply; exits = each SRAM off the supply, its met4 ring",
+              "sides wires of the grid, and an equal share of its current drawn at each via3 cut under them,",
+              "where its own layout joins the ring sides to the rest of its supply network."]
+    if args.bar is not None:
+        lines.append(f"Bar: {args.bar:.0%} of the limit for the draws {', '.join(args.bar_draws)}; "
+                     f"every draw is also judged against the limit itself.")
     temperatures = sorted({layer["celsius"] for layer in layers.values() if layer["celsius"] is not None})
     if temperatures:
         lines.append(f"The LEF states its limits at Tj = {', '.join(map(str, temperatures))} C.")
@@ -371,21 +380,27 @@ def judge(args):
     lines.append("")
     lines += ["Supply grid, worst segment of each layer (wires in mA/um, vias in mA per cut)",
               "A via that the solver splits into several resistors gives each its share of the cuts.", ""]
-    header = f"{'group':6} {'layer':6} {'net':4} {'feed':7} {'current mA':>10} {'width/cuts':>10} " \
+    header = f"{'group':6} {'layer':6} {'net':4} {'feed':7} {'draw':6} {'current mA':>10} {'width/cuts':>10} " \
              f"{'density':>8} {'limit':>7} {'used':>7}  place (um)"
     lines += [header, "-" * len(header)]
     for group in ("grid", "sram"):
         names = sorted({key[1] for key in worst if key[0] == group}, key=lambda name: layers[name]["order"])
         for name in names:
-            for feed in args.feeds:
-                record = worst.get((group, name, feed))
-                if record is None:
-                    continue
-                size = f"{record['size']:.2f}" if layers[name]["type"] == "ROUTING" or record["size"] % 1 else f"{record['size']:.0f}"
-                lines.append(f"{group:6} {name:6} {record['net']:4} {feed:7} {record['current']:10.4f} {size:>10} "
-                             f"{record['density']:8.4f} {record['limit']:7.2f} {record['used']:7.1%}  {record['place']}")
-                if record["used"] > 1:
-                    failures.append(f"{group} {name} ({feed}): {record['density']:.3f} against {record['limit']}")
+            for draw in args.draws:
+                for feed in args.feeds:
+                    record = worst.get((group, name, feed, draw))
+                    if record is None:
+                        continue
+                    size = f"{record['size']:.2f}" if layers[name]["type"] == "ROUTING" or record["size"] % 1 else f"{record['size']:.0f}"
+                    lines.append(f"{group:6} {name:6} {record['net']:4} {feed:7} {draw:6} {record['current']:10.4f} "
+                                 f"{size:>10} {record['density']:8.4f} {record['limit']:7.2f} {record['used']:7.1%}  "
+                                 f"{record['place']}")
+                    if record["used"] > 1:
+                        failures.append(f"{group} {name} ({feed}, {draw}): {record['density']:.3f} against "
+                                        f"{record['limit']}")
+                    elif args.bar is not None and draw in args.bar_draws and record["used"] > args.bar:
+                        failures.append(f"{group} {name} ({feed}, {draw}): {record['used']:.1%} of the limit, "
+                                        f"over the bar of {args.bar:.0%}")
     idle = [name for name in metals if layers[name]["dc"] is not None
             and not any(key[:2] == ("grid", name) for key in worst)]
     if idle:
@@ -401,7 +416,7 @@ def judge(args):
         left = "rail end" if record["left"] is None else f"strap at x {record['left']:.2f}"
         right = "rail end" if record["right"] is None else f"strap at x {record['right']:.2f}"
         lines.append(f"{title}: {record['current']:.4f} mA ({record['density']:.4f} mA/um, {record['used']:.1%} of "
-                     f"{record['limit']}) on {record['net']} ({record['feed']}) at {record['place']}, rail y "
+                     f"{record['limit']}) on {record['net']} ({record['feed']}, {record['draw']}) at {record['place']}, rail y "
                      f"{record['rail_y']:.2f}, span {record['span']:.1f} um from {left} to {right}")
     if rails["all"] is None:
         failures.append(f"no {args.rail_layer} rail segment found")
@@ -436,6 +451,10 @@ def main():
     parser.add_argument("--out", required=True, help="report to write")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--feeds", nargs="+", default=["straps", "ends"])
+    parser.add_argument("--draws", nargs="+", default=["macro", "exits"], choices=["macro", "exits"],
+                        help="SRAM current models solved: macro (NET.FEED.current.csv), exits (NET.FEED.exits.current.csv)")
+    parser.add_argument("--bar", type=float, help="fraction of the limit that the draws of --bar-draws must keep within")
+    parser.add_argument("--bar-draws", nargs="+", default=["exits"], choices=["macro", "exits"])
     parser.add_argument("--signal-layers", nargs="+", default=["met1", "met2", "met3", "met4"])
     parser.add_argument("--via-reach", type=float, default=2.5, help="um from a via resistor to its via")
     parser.add_argument("--rail-layer", default="met1", help="layer of the cell rows' rails")
