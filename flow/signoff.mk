@@ -308,12 +308,13 @@ EM_SUPPLY := 1.95
 # Each SRAM's power, 4 mW at 82 MHz scaled with the access rate to 90 MHz, as
 # the sign-off limits take it for IR drop
 EM_SRAM_MW := 4.4
-# Every item of the supply grid keeps within 54% of the LEF's limit at 90 C:
-# 0.68 for the same lifetime at 100 C, divided by 1.25 for what the analysis
-# only estimates (the plan's section on the power grid). The bar judges the
-# SRAMs drawn at their ring exits; the solver's own macro model is judged
-# against the limit itself.
+# Hold every supply grid item to 54% of the LEF's limit at 90 C, which is 0.68
+# for the same lifetime at 100 C over 1.25 for what the analysis estimates.
+# The bar judges the SRAMs drawn at their ring exits and at their corners. The
+# solver's own macro model is judged against the limit only.
 EM_BAR := 0.54
+# Table of the SRAMs' ring exits, written from their GDS unless given
+EM_RING_EXITS ?= $(EM_WORK)/ring_exits.tsv
 
 .PHONY: em
 em:
@@ -325,7 +326,7 @@ em:
 	ADDITIONAL_LEFS="$(wildcard $(PLATFORM)/macros/*.lef)" EM_DEF=$(RESULTS)/6_final.def \
 	EM_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(EM_CORNER).lib $(SRAM_LIBS)" \
 	EM_SDC=constraints/func.sdc EM_SPEF=$(PARASITICS)/$(SLOW_CORNER).spef EM_ACTIVITY=$(SIGNOFF_OUT)/activity/activity.tcl \
-	EM_RESISTANCE=$(PDK_ROOT)/sky130A/libs.tech/ngspice/r+c/res_typical__cap_typical.spice EM_RING_EXITS=$(EM_WORK)/ring_exits.tsv \
+	EM_RESISTANCE=$(PDK_ROOT)/sky130A/libs.tech/ngspice/r+c/res_typical__cap_typical.spice EM_RING_EXITS=$(EM_RING_EXITS) \
 	EM_SUPPLY=$(EM_SUPPLY) EM_SRAM_MW=$(EM_SRAM_MW) EM_DIR=$(EM_WORK) \
 	$(OPENROAD) -no_init -threads $(THREADS) -exit flow/em.tcl 2>&1 | tee $(EM_WORK)/em.log | grep --line-buffered '^em:' \
 		|| { tail -n 20 $(EM_WORK)/em.log; exit 1; }

@@ -14,6 +14,12 @@ CURRENT_HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
 SHAPES_HEADER = ["net", "kind", "object", "x0", "y0", "x1", "y1", "cuts"]
 SIGNALS_HEADER = ["net", "driver", "capacitance_ff", "slew_ns", "transitions_per_s"]
 CONDITIONS = ["supply_v", "period_ns", "cell_libraries", "sram_added_mw", "sram_fed_cells", "total_power_w"]
+DRAWS = {"macro": "the solver's own model of an SRAM, its current at the middle of each of its pin shapes "
+                  "on the supply, which also pass current between each other through the macro",
+         "exits": "each SRAM off the supply, its pin shapes and the via3 cuts where they meet wires of the "
+                  "grid, and an equal share of its current drawn at every via3 cut under its met4 ring "
+                  "sides, where its own layout joins them to its supply network",
+         "corners": "as exits, with all of its current drawn at the cuts of the ring's corners"}
 TOLERANCE = 1e-3
 BUCKET = 20.0
 
@@ -226,6 +232,7 @@ def judge(args):
     worst = {}
     rails = {"all": None, "long": None}
     failures = []
+    listed = []
     solves = [(net, feed, draw) for draw in args.draws for feed in args.feeds for net in args.nets]
     for net, feed, draw in solves:
         suffix = "" if draw == "macro" else f".{draw}"
@@ -365,13 +372,11 @@ def judge(args):
               f"{conditions['sram_fed_cells']} cells fed by SRAM read ports count leakage only.",
               f"Total power {float(conditions['total_power_w']) * 1e3:.2f} mW, {total_current:.2f} mA per supply.",
               "Feeds: straps = met5 straps held at the supply, ends = straps fed at their two ends.",
-              "Draws: macro = the solver's own model of an SRAM, its whole current at one node that joins the",
-              "middles of the SRAM's pin shapes on the supply; exits = each SRAM off the supply, its met4 ring",
-              "sides wires of the grid, and an equal share of its current drawn at each via3 cut under them,",
-              "where its own layout joins the ring sides to the rest of its supply network."]
+              "Draws of the SRAMs' current:"]
+    lines += [f"  {draw}: {DRAWS[draw]}." for draw in args.draws]
     if args.bar is not None:
-        lines.append(f"Bar: {args.bar:.0%} of the limit for the draws {', '.join(args.bar_draws)}; "
-                     f"every draw is also judged against the limit itself.")
+        lines.append(f"Bar: {args.bar:.0%} of the limit for the draws {', '.join(args.bar_draws)}. "
+                     f"Every draw is also judged against the limit itself.")
     temperatures = sorted({layer["celsius"] for layer in layers.values() if layer["celsius"] is not None})
     if temperatures:
         lines.append(f"The LEF states its limits at Tj = {', '.join(map(str, temperatures))} C.")
@@ -380,7 +385,7 @@ def judge(args):
     lines.append("")
     lines += ["Supply grid, worst segment of each layer (wires in mA/um, vias in mA per cut)",
               "A via that the solver splits into several resistors gives each its share of the cuts.", ""]
-    header = f"{'group':6} {'layer':6} {'net':4} {'feed':7} {'draw':6} {'current mA':>10} {'width/cuts':>10} " \
+    header = f"{'group':6} {'layer':6} {'net':4} {'feed':7} {'draw':7} {'current mA':>10} {'width/cuts':>10} " \
              f"{'density':>8} {'limit':>7} {'used':>7}  place (um)"
     lines += [header, "-" * len(header)]
     for group in ("grid", "sram"):
@@ -392,19 +397,23 @@ def judge(args):
                     if record is None:
                         continue
                     size = f"{record['size']:.2f}" if layers[name]["type"] == "ROUTING" or record["size"] % 1 else f"{record['size']:.0f}"
-                    lines.append(f"{group:6} {name:6} {record['net']:4} {feed:7} {draw:6} {record['current']:10.4f} "
+                    lines.append(f"{group:6} {name:6} {record['net']:4} {feed:7} {draw:7} {record['current']:10.4f} "
                                  f"{size:>10} {record['density']:8.4f} {record['limit']:7.2f} {record['used']:7.1%}  "
                                  f"{record['place']}")
                     if record["used"] > 1:
                         failures.append(f"{group} {name} ({feed}, {draw}): {record['density']:.3f} against "
                                         f"{record['limit']}")
-                    elif args.bar is not None and draw in args.bar_draws and record["used"] > args.bar:
-                        failures.append(f"{group} {name} ({feed}, {draw}): {record['used']:.1%} of the limit, "
-                                        f"over the bar of {args.bar:.0%}")
+                    elif args.bar is not None and record["used"] > args.bar:
+                        if draw in args.bar_draws:
+                            failures.append(f"{group} {name} ({feed}, {draw}): {record['used']:.1%} of the limit, "
+                                            f"over the bar of {args.bar:.0%}")
+                        else:
+                            listed.append(f"{group} {name} ({feed}, {draw}): {record['used']:.1%} of the limit, "
+                                          f"over the bar, judged against the limit only")
     idle = [name for name in metals if layers[name]["dc"] is not None
             and not any(key[:2] == ("grid", name) for key in worst)]
     if idle:
-        lines.append(f"No supply current flows along {', '.join(idle)}.")
+        lines.append(f"No wire of the grid carries supply current on {', '.join(idle)}.")
     lines.append("")
 
     lines += [f"{args.rail_layer.capitalize()} rails", ""]
@@ -436,6 +445,9 @@ def judge(args):
         failures.append(f"{len(over)} signal nets over {signal_limit:.3f} mA RMS")
     lines.append("")
 
+    if listed:
+        lines += ["Listed, over the bar in a draw that is judged against the limit only:"]
+        lines += [f"  {item}" for item in listed] + [""]
     lines += [f"Result: {'FAIL' if failures else 'PASS'}"] + [f"  {failure}" for failure in failures]
     report = "\n".join(lines) + "\n"
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
@@ -451,10 +463,10 @@ def main():
     parser.add_argument("--out", required=True, help="report to write")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--feeds", nargs="+", default=["straps", "ends"])
-    parser.add_argument("--draws", nargs="+", default=["macro", "exits"], choices=["macro", "exits"],
-                        help="SRAM current models solved: macro (NET.FEED.current.csv), exits (NET.FEED.exits.current.csv)")
+    parser.add_argument("--draws", nargs="+", default=list(DRAWS), choices=list(DRAWS),
+                        help="SRAM current models solved: macro (NET.FEED.current.csv), others (NET.FEED.DRAW.current.csv)")
     parser.add_argument("--bar", type=float, help="fraction of the limit that the draws of --bar-draws must keep within")
-    parser.add_argument("--bar-draws", nargs="+", default=["exits"], choices=["macro", "exits"])
+    parser.add_argument("--bar-draws", nargs="+", default=["exits", "corners"], choices=list(DRAWS))
     parser.add_argument("--signal-layers", nargs="+", default=["met1", "met2", "met3", "met4"])
     parser.add_argument("--via-reach", type=float, default=2.5, help="um from a via resistor to its via")
     parser.add_argument("--rail-layer", default="met1", help="layer of the cell rows' rails")
@@ -462,6 +474,10 @@ def main():
     parser.add_argument("--long-span", type=float, default=700.0, help="rail span in um counted as long")
     parser.add_argument("--top", type=int, default=5, help="signal nets listed")
     args = parser.parse_args()
+    if args.bar is not None and not 0 < args.bar <= 1:
+        parser.error(f"--bar {args.bar} is no fraction of the limit between 0 and 1")
+    if args.bar is not None and not set(args.bar_draws) <= set(args.draws):
+        parser.error(f"--bar-draws {' '.join(args.bar_draws)} names a draw that --draws leaves out")
     try:
         passed = judge(args)
     except InputError as error:
