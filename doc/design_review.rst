@@ -430,3 +430,98 @@ they bear.
        gives the final run's figures, measured on run 93, which the fit did
        not read.
      - ``runs/80_closing.rst``.
+
+Changes after run 93
+--------------------
+
+Row 33 comes from the solver's current tables of run 93, and rows 34 to 42
+from a read in full of the change that answered it (run 99, ``flow/em.tcl``,
+``flow/sram_ring_exits.py`` and ``scripts/em_report.py``) against the
+requirements. Scripts mapped each of run 99's 1,420 loads back onto its ring
+side in the solver's tables, compared the macro draw's tables with run 93's
+byte for byte, ran the report's error paths, and solved the grid again with
+the ring's met3 sides and with all of the current at the corners. All ten
+were fixed, and run 102 measured the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 33
+     - The solver draws an SRAM's current at the middle of each of its pin
+       shapes, where the macro's layout has no cut to the ring, and passes
+       current between the ring's met4 sides through the macro. Its 90.3%
+       at one via4 rests on that.
+     - Serious
+     - ``make em`` also draws each SRAM's current at the via3 cuts under its
+       met4 ring sides, read from its GDS, and checks the 54% bar on that
+       draw. The macro draw is judged against the limit and listed.
+     - ``tests/cases/sram_ring_exits_bad``, ``em_report_bar_bad``, and
+       run 102.
+   * - 34
+     - The exits draw left out the ring's met3 sides, which the macro joins
+       to both met4 sides at each corner. Fed at the ends, the worst ring
+       via4 then read 31.6% where the full ring reads 43.5%.
+     - Moderate
+     - The exits draw takes every supply pin shape of the SRAM as a wire and
+       joins the sides at each corner with the cuts of the table there.
+     - ``tests/cases/em_ring_exits_bad`` (``no_corner.tsv``), and run 102
+       (43.5%).
+   * - 35
+     - The equal share a cut has no bound. The corner clusters hold 18 of the
+       43 to 45 cuts of a ground ring, and a macro that draws more there
+       loads the via4 at the ring's ends.
+     - Moderate
+     - A third draw takes all of each SRAM's current at the ring's corners,
+       and the bar judges it too.
+     - Run 102 (47.3%).
+   * - 36
+     - The report passed with a bar that named a draw it had not read, and
+       with a bar given as a percent, which disabled it.
+     - Minor
+     - Both stop the report with a usage error.
+     - ``tests/cases/em_report_bar_bad`` (its README's two commands).
+   * - 37
+     - The report showed the macro draw's 90.3% beside a pass with no word
+       on it.
+     - Minor
+     - The report lists each item of a draw that only the limit judges and
+       that is over the bar.
+     - ``tests/cases/em_report_bar_bad``.
+   * - 38
+     - A comment credited the 2.6 mA through the macro node to run 99, which
+       the run record gives to a try before it.
+     - Minor
+     - The comment names no run.
+     - None beyond the record.
+   * - 39
+     - Two bad cases named no command that writes their generated files.
+     - Minor
+     - Their READMEs give the commands. The generated GDS repeats byte for
+       byte.
+     - ``tests/cases/sram_ring_exits_bad``, ``em_report_bar_bad``.
+   * - 40
+     - The new checks of ``flow/em.tcl`` on the ring exit table had no bad
+       input.
+     - Minor
+     - Four hand-written tables, each run once and seen to fail. The
+       orientation check has none, since no layout rotates an SRAM.
+     - ``tests/cases/em_ring_exits_bad``.
+   * - 41
+     - The log no longer said how many pin shapes and strap ends fed each
+       supply.
+     - Minor
+     - It says so again.
+     - The log of ``make em``.
+   * - 42
+     - The new comments referred to the plan and strung facts with colons
+       and semicolons, and one progress line was built from nested
+       conditionals.
+     - Minor
+     - Rewritten.
+     - None beyond the files.

@@ -272,77 +272,105 @@ against the specification's 3% static drop per rail with its met5 straps held
 at the supply (ideal sources on all 33 shapes), taking 4.4 mW for each SRAM.
 Run 93 measures 0.308% (5.55 mV). ``make em`` solves the grid again at 1.95 V
 and 100 C with the workload's activity and 4.4 mW more for each SRAM
-(108.3 mW), once with the straps held and once fed only at their west and
-east ends. Fed at the ends, the worst drop is 15.4 mV on ``VSS`` (0.79% of
-1.95 V) against 6.3 mV with the straps held. The block therefore takes at most
-about 0.79% of a chip's 3% per rail, and leaves the rest to the chip's grid,
-if the chip joins every strap at both ends.
+(108.3 mW), with the straps held and with them fed only at their west and
+east ends, and with each SRAM's current drawn in three ways (see
+Electromigration). On run 93's layout (run 102), fed at the ends, the worst
+drop is 20.5 mV on ``VSS`` (1.05% of 1.95 V) with the SRAMs drawn at their
+ring corners, 20.2 mV at all their ring exits and 15.4 mV with the solver's
+own macro model, against 6.3 mV with the straps held. The block therefore
+takes at most about 1.1% of a chip's 3% per rail, and leaves the rest to the
+chip's grid, if the chip joins every strap at both ends.
 
 Electromigration
 ~~~~~~~~~~~~~~~~
 
 ``make em`` analyzed the supply grid and the signal wires of run 93's layout
-against the current limits of the technology LEF, which are stated at 90 C.
-The plan holds every supply grid item to 54% of those limits: 0.68 for the
-derating to 100 C by Black's equation (activation energy 0.9 eV, current
-exponent 2), and 25% more for what the analysis estimates. Where the solver
-splits a long via into several resistors, each counts its share of the cuts.
+(run 102) against the current limits of the technology LEF, which are stated
+at 90 C. The plan holds every supply grid item to 54% of those limits: 0.68
+for the derating to 100 C by Black's equation (activation energy 0.9 eV,
+current exponent 2), and 25% more for what the analysis estimates. Where the
+solver splits a long via into several resistors, each counts its share of the
+cuts.
 
-.. list-table:: Worst currents against the limits (run 93's layout, ``make em``)
+The currents at the SRAM rings depend on where each SRAM draws its current.
+The exits draw takes it at the via3 cuts under the ring's met4 sides, where
+the macro's own layout joins them to the rest of its supply network, an equal
+share a cut, with the whole ring as wires of the grid. The corners draw takes
+all of it at the cuts of the ring's corners, where the met3 sides join. The
+54% is checked on both, and ``make em`` fails above it. The solver's own
+macro draw takes the current at the middle of each ring side, where the macro
+has no such cut, and passes current between the sides through the macro. It
+is judged against the LEF's limit only, and the report lists its items over
+the 54%.
+
+.. list-table:: Worst currents against the limits, straps held and fed at the ends (run 93's layout, ``make em``, run 102)
    :header-rows: 1
 
    * - Item
-     - Straps held
-     - Fed at the ends
+     - Exits draw
+     - Corners draw
+     - Macro draw
      - Limit
    * - met1 rail, worst segment
-     - 8.0%
-     - 8.8%
+     - 8.0%, 9.0%
+     - 8.0%, 9.0%
+     - 8.0%, 8.8%
      - 2.8 mA/um
    * - Single-cut via from a rail towards the straps
-     - 45.0%
-     - 41.1%
+     - **45.0%**, 41.0%
+     - **45.0%**, 41.0%
+     - 45.0%, 41.1%
      - 0.29 mA a cut
    * - via2 in that stack
-     - 27.2%
-     - 24.8%
+     - 27.2%, 24.8%
+     - 27.2%, 24.8%
+     - 27.2%, 24.8%
      - 0.48 mA a cut
    * - met4 strap
-     - 7.8%
-     - 9.8%
+     - 7.8%, 15.7%
+     - 7.8%, 15.7%
+     - 7.8%, 9.8%
      - 6.8 mA/um
    * - via4 of the core grid
-     - 19.8%
-     - 18.1%
+     - 19.8%, 30.0%
+     - 19.8%, 30.9%
+     - 19.8%, 18.1%
      - 2.49 mA a cut
    * - met5 strap or patch
-     - 6.8%
-     - 32.8%
+     - 4.4%, 14.2%
+     - 5.2%, 15.0%
+     - 6.8%, 32.8%
      - 10.17 mA/um
    * - SRAM ring on met4
-     - 10.5%
-     - 41.1%
+     - 10.0%, 13.7%
+     - 11.9%, 15.6%
+     - 10.5%, 41.1%
      - 6.8 mA/um
+   * - SRAM ring on met3, and its corner via3
+     - 3.8% and 10.4% at most
+     - 3.8% and 10.4% at most
+     - not in the model
+     - 6.8 mA/um, 0.48 mA a cut
    * - via4 onto an SRAM ring
-     - 24.1%
-     - **90.3%**
+     - 36.2%, 43.5%
+     - 42.4%, 47.3%
+     - 24.1%, 90.3%
      - 2.49 mA a cut
    * - Signal net, RMS bound, ``clknet_2_0_0_clk``
      - 77.0%
      -
+     -
      - 0.854 mA
 
-Every item is within the 54% but one. The via4 onto the west side of the
-middle queue table's ring at y = 734 um carries 90.3% of the LEF's limit with
-the straps fed only at their ends, within the 90 C limit but over the 68%
-that the 100 C derating allows. It lies beside the point where the solver
-draws that SRAM's whole current (5.65 mA), the middle of the ring's first
-side, and the nearest of the resistors into which the solver splits its
-12-cut column carries 3.85 mA. The macro draws its current along its rings,
-which the solver can't represent, so the figure is the model's worst case.
-A chip that feeds the straps at their west ends puts that ring's current
-through the west column's patches. Signal vias and peak currents have no
-limit in the LEF and are not analyzed.
+Every supply grid item of the exits and corners draws is within the 54%, the
+highest at 45.0%, and the via4 onto an SRAM ring reaches 47.3% with the
+corners drawing each SRAM's whole current. In the macro draw the via4 onto
+the west side of the west column's middle SRAM's ground ring at y = 734 um
+reads 90.3% with the straps fed only at their ends. It lies beside the middle
+of the ring side, where the solver draws that SRAM's current (5.65 mA), and
+the nearest of the resistors into which the solver splits its 12-cut column
+carries 3.85 mA. Signal vias and peak currents have no limit in the LEF and
+are not analyzed.
 
 Test
 ----
@@ -397,10 +425,9 @@ sram-read-estimate``), against +0.655 ns at sign-off.
 Open at release
 ---------------
 
-``signoff/pending`` lists what is open at release 2.0: the via4 onto the
-middle queue table's ring at 90.3% of the LEF's limit with the straps fed at
-their ends, over the 54% that the plan holds the grid to (see
-Electromigration). It fails no check of the sign-off command.
+Nothing is open at release 2.0, and the project has no ``signoff/pending``. The
+solver's macro draw of the SRAMs puts one via4 at 90.3% of the LEF's limit
+(see Electromigration), within the limit itself and listed with the report.
 
 Hand-off views
 --------------

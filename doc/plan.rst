@@ -1284,27 +1284,46 @@ it finds, so the patches and their vias are added after the grid is built
 comparison with release 1.1 lists them as the extra met5 over the macros that
 the outline allows.
 
-The solver of ``make em`` draws each SRAM's whole current at one node of its
-ring, the middle of the ring's first side, which can lie 27 um from the
-nearest strap of its supply. With 16 um patches and four cuts a column (run
-71) the ring's met4 beside that node carried 72.5% of its limit fed at the
-ends. The final layout's patches are 44 um long, with as many cuts as fit, and
-reach past the node; they keep 3.6 um from the other supply's straps and the
-1.66 um between the ring sides from the other supply's patches, over met5's
-1.6 um spacing. Met4 strap pairs now also run the core's height down the
-channels between the first two and the last two macro columns, which halves
-the south band's rail spans beside them.
+The final layout's patches are 44 um long, with as many cuts as fit, and keep
+3.6 um from the other supply's straps and the 1.66 um between the ring sides
+from the other supply's patches, over met5's 1.6 um spacing. Met4 strap pairs
+now also run the core's height down the channels between the first two and
+the last two macro columns, which halves the south band's rail spans beside
+them.
 
-The solver splits a column of 12 cuts into about seven resistors, and the
-report gives each its share of the cuts. On run 93 every grid item is within
-54% but one. The via4 beside the drawing node of the west column's middle
-SRAM reads 90.3% fed at the ends (24.1% with the straps held): the nearest of
-its column's resistors carries 3.85 mA of the SRAM's 5.65 mA. The macro draws
-its current along its rings, which the solver can't represent, so this is the
-model's worst case, and it stays open. Columns built of vias of four cuts,
-which the solver takes whole, read 46.2% on a trial layout (run 95), but they
-change no metal, only how the solver divides the same cuts, and they moved the
-placement and reopened the overflow, so they were not taken.
+Where an SRAM draws its current decides the via4 currents at its ring, and
+``make em`` solves the grid for three models of it. In the solver's own model
+(the macro draw) each SRAM's current enters its pin shapes at the middle of
+each shape, and those middles also pass current from one met4 ring side to
+the other through the macro. The macro's own layout differs. Its met4 ring
+sides join the rest of its supply network only through via3 cuts under them,
+which ``flow/sram_ring_exits.py`` lists from its GDS. On both SRAMs' ground
+rings these are a cluster of nine at each corner, where the met3 sides join,
+and three to five single cuts a side, none within 90 um of the middle. The
+supply rings have a cut every 8 um or so. In the exits draw each SRAM is
+taken off the supply, its pin shapes on both met3 and met4 become wires of
+the grid, joined at each corner by the cuts there, and every cut under a met4
+side draws an equal share of its current. The corners draw puts all of its
+current on the corner cuts, which bounds a macro that draws more there than
+an equal share. The 54% bar is checked on both (``make em`` fails above it),
+and the macro draw against the LEF's limit only.
+
+``make em`` on run 93's layout (run 102) reads at most 45.0% in the exits and
+corners draws, at the rail vias of the south band with the straps held, the
+same as in the macro draw. The via4 onto an SRAM ring reads 43.5% in the
+exits draw and 47.3% in the corners draw, with the straps fed at their ends,
+at the single cut where the northmost ``VSS`` strap overlaps the end of the
+west ring side of the west column's north SRAM. In the macro draw the via4
+beside the middle of the west column's middle SRAM's ground ring reads 90.3%
+fed at the ends (24.1% held): the nearest of the resistors into which the
+solver splits that 12-cut column carries 3.85 mA of the SRAM's 5.65 mA. The
+report lists that figure, since the draw that causes it lies where the
+macro's layout has no cut.
+
+Columns built of vias of four cuts, which the solver takes whole, read 46.2%
+in the macro draw on a trial layout (run 95). They change no metal, only how
+the solver divides the same cuts, and they moved the placement and reopened
+the overflow, so they were not taken.
 
 Measured results of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1329,9 +1348,9 @@ Outline                                            release 1.1's              th
                                                                               floorplan, 50.5% routed
 Static IR drop, worst rail                         3% or less                 0.308% (5.55 mV)
 Power, sustained workload                                                     90.8 mW
-Supply grid currents                               54% of the LEF's limit     45.0% held; 90.3% end-fed
-                                                                              at one SRAM ring via4, 41.1%
-                                                                              elsewhere
+Supply grid currents, SRAMs at ring exits          54% of the LEF's limit     45.0% (run 102); 90.3% at
+                                                                              one via4 in the solver's macro
+                                                                              draw
 Estimated capacitance, nets over 100 um            within 10% of extracted    +3.3% placed, +0.2% routed
 Delay of the 100 worst paths after global routing  within 5% of extracted     -4.36% from the startpoint,
                                                                               +1.80% at the endpoint
@@ -1339,11 +1358,11 @@ Overflow after global routing                      none                       no
 DRC and LVS                                        clean                      clean, SRAMs as black boxes
 ================================================== ========================== ==============================
 
-One target of this section stays open: the via4 beside the point where the
-solver of ``make em`` draws the west column's middle SRAM's current, at 90.3%
-of the LEF's limit with the straps fed at their ends (see Power grid and
-electromigration). Runs 80 to 92 closed the overflow and the wire estimates
-(``runs/80_closing.rst``).
+Every target of this section is met. Runs 80 to 92 closed the overflow and
+the wire estimates (``runs/80_closing.rst``), and runs 99 to 102 the supply
+grid currents with the SRAMs drawn at their ring exits
+(``runs/99_ring_exits.rst``). The supply grid figures come from ``make em`` on
+run 93's layout (run 102), the others from run 93.
 
 Size by unit
 ------------

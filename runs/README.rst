@@ -288,6 +288,12 @@ Run   Change                                                     Stage reached  
 97    scratch, 93 with the ring vias renamed                     GDS                      26,133    0.700      0.110     none      0
 98    ``691b3e6`` (release 2.0) from a clean checkout, run 93    sign-off, passed, views  26,133    0.700      0.110     none      0
                                                                                                     0.655 s    0.096 s
+99    ``5e871c9``: ``make em`` on run 93's layout, SRAMs also    ``make em``, passed      26,133    0.700      0.110     none      0
+      drawn at their ring exits
+100   scratch, 99 with the corner exits alone                    ``make em``, passed      26,133    0.700      0.110     none      0
+101   scratch, 99 with the single-cut exits alone                ``make em``, passed      26,133    0.700      0.110     none      0
+102   ``81de9ce``: ``make em`` on run 93's layout, whole rings,  ``make em``, passed      26,133    0.700      0.110     none      0
+      and the corners draw
 ===== ========================================================== ======================== ========= ========== ========= ========= ====
 
 The records below give the cause and fix of each run that decided something.
@@ -323,3 +329,6 @@ The records below give the cause and fix of each run that decided something.
 - ``80_closing.rst``: the overflow and the wire estimates closed, the supply
   grid changed, the final run of release 2.0, and the electromigration
   report corrected (runs 80 to 98).
+- ``99_ring_exits.rst``: the SRAMs' current drawn where their own layout
+  joins their met4 ring sides, the 54% bar checked on that draw, and the
+  clean-checkout rebuild of the release (runs 99 to 103).
