@@ -128,3 +128,30 @@ corners draw. The macro draw's figures equal run 93's. The four tables of
     em: FAIL: empty.tsv lists no cuts
     em: FAIL: other_macro.tsv has no cuts of sky130_sram_2kbyte_1rw1r_32x512_8 vccd1
     em: FAIL: sky130_sram_2kbyte_1rw1r_32x512_8 vccd1 has no via3 cut where its met3 and met4 sides meet
+
+Run 103: release 2.0 from a clean checkout
+------------------------------------------
+
+Run 103 is ``make signoff`` and then ``make views RUN=103`` on a fresh clone
+of the release commit ``d2aae70`` with an empty build folder. It rebuilt run
+93's layout byte for byte::
+
+    763792aa2b4fc526f6e72124f1218f3619fdd9f09874807d9de682bd72d6cbd2  build/flow/results/final.def
+
+and every verdict and figure agreed with runs 93 and 102 and with the
+README::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 2823 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS cqm_90mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  em: Result: PASS
+    PASS  budgets: liberty_ports: PASS: smallest margin 0.069 ns, AHB input hold at ff_n40C_1v95; at the tree's end 0.083 ns, hub input hold at ff_n40C_1v95
+
+All nine parts of ``make signoff`` and all eight view read-back parts passed.
+Its electromigration report equals run 102's in every line, with the same
+drops, and its abstract equals run 98's. ``make lef-compare`` against release
+1.1's abstract passed again. It took 68 minutes on eight threads. A CI run of
+``.ci/run`` on another fresh clone of ``d2aae70`` with an empty home folder
+passed in 11 minutes.
+

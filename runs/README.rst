@@ -294,6 +294,8 @@ Run   Change                                                     Stage reached  
 101   scratch, 99 with the single-cut exits alone                ``make em``, passed      26,133    0.700      0.110     none      0
 102   ``81de9ce``: ``make em`` on run 93's layout, whole rings,  ``make em``, passed      26,133    0.700      0.110     none      0
       and the corners draw
+103   ``d2aae70`` (release 2.0) from a clean checkout, run 93    sign-off, passed, views  26,133    0.700      0.110     none      0
+      and 102                                                                                       0.655 s    0.096 s
 ===== ========================================================== ======================== ========= ========== ========= ========= ====
 
 The records below give the cause and fix of each run that decided something.
