@@ -117,6 +117,11 @@ the set power (55.54 mA)::
       sram via4 (ends, macro): 90.3% of the limit, over the bar, judged against the limit only
     Result: PASS
 
+A first start of this run stopped with a Tcl error after its last solve,
+while writing the shape table, because ``flow/em.tcl`` was edited while the
+run read it; it decided nothing, and run 102 is its second start with the
+file left alone.
+
 The met3 sides pass 0.45 mA from one met4 side to the other, and with the
 straps fed at their ends they raise the worst via4 onto a ring from 31.6% to
 43.5%. The corners draw adds 3.8 points to that. The worst drop with the
