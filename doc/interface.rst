@@ -403,12 +403,14 @@ of four discard modes: accepting, early discard, purged, or fall-back.
        Other cells are discarded.
    * - Any
      - OAM or RM
-     - Short of buffer or ``depth >= LIMIT``
+     - Short of buffer, or ``depth >= LIMIT``, or CLP=1 and
+       ``depth >= EARLY_CLP1``
      - Discarded; the frame state is unchanged.
    * - Any
      - OAM or RM
      - Otherwise
-     - Queued. Inside a frame it makes the open frame not purgeable.
+     - Queued. Inside a frame in accepting mode it makes the open frame not
+       purgeable.
 
 The open frame is purgeable while every cell queued since the frame opened is
 a cell of that frame and none of them has been dequeued. A dequeue that takes a
@@ -442,7 +444,7 @@ time of the decision.
        purge or a flush. 12 bits; it can reach 2,048.
    * - ``START_DISCARDS``
      - Cells discarded in early-discard mode or by the early-discard decision,
-       and OAM and RM cells discarded at the limit
+       and every discarded OAM and RM cell
    * - ``MID_DISCARDS``
      - Cells discarded by a partial discard, in purged mode or in fall-back mode
    * - ``PURGED``
@@ -527,7 +529,7 @@ ignores writes, with an OKAY response. Reserved bits read as 0.
      - RO
      - see fields
      - ``[7:0]`` number of profiles (24), ``[19:8]`` buffer cells (2048),
-       ``[31:20]`` revision of the register map and function (1)
+       ``[31:20]`` revision of the register map and function (2)
    * - 0x004
      - ``FREE_CELLS``
      - RO
@@ -627,10 +629,15 @@ them before it sends traffic.
    Release 1.0 reads 0 in ``INFO[31:20]`` and resets the thresholds of every
    profile to 0, so it discards every cell until software writes a profile.
 
-The revision field gives the register map and the function, and both speed
-grades of the block share them: release 1.1 at 82 MHz and release 2.0 at
-90 MHz both read revision 1. The block can't tell its grade, so the chip that
-holds it tells the grades apart.
+.. note::
+
+   Releases 1.1 (82 MHz) and 2.0 (90 MHz) read revision 1. They discard an OAM
+   or RM cell only when it is short of buffer or at the limit, whatever its
+   CLP, and count only those cells in ``START_DISCARDS``.
+
+The revision field gives the register map and the function but not the speed
+grade. The block can't tell its grade, so the chip that holds it tells the
+grades apart.
 
 .. list-table:: ``CTX_QUEUE`` fields
    :header-rows: 1
