@@ -201,6 +201,8 @@ ci:
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check
+	$(MAKE) --no-print-directory eco-bench ECO_BENCH_CHECKS=$(ECO_CI_CHECKS)
+	$(MAKE) --no-print-directory eco-counters
 	$(call progress,ci: pass)
 
 clean:
@@ -335,3 +337,6 @@ include flow/signoff.mk
 
 # Setup slack by stage and wire estimates against extraction
 include flow/correlation.mk
+
+# ECO 2 and release 2.1 on the final layout of release 2.0
+include flow/eco.mk

@@ -23,7 +23,7 @@ corner_libs = $(PLATFORM)/lib/sky130_fd_sc_hd__$1.lib $(SRAM_LIBS)
 # layout. Every part runs even when an earlier one fails, and the summary gives
 # one line for each.
 SIGNOFF_PARTS = signoff-build signoff-command final-check scan-shift-final reset-xcheck clock-tree sram-pin-slew \
-	sram-read-estimate em
+	sram-read-estimate em $(ECO_SIGNOFF_PARTS)
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/summary.txt; \
@@ -114,11 +114,16 @@ VIEW_SOURCES = $(RESULTS)/final.gds $(RESULTS)/6_final.odb \
 RUN ?=
 
 # Release whose views are written
-RELEASE ?= 2.0
+RELEASE ?= 2.1
 
-.PHONY: views-write
+.PHONY: views-write views-2.0
 
-views: views-write
+# Views of release 2.1, the ECO layout, and of release 2.0 beside them
+views:
+	$(MAKE) --no-print-directory views-write $(ECO_LAYOUT) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) RELEASE=2.1
+
+views-2.0:
+	$(MAKE) --no-print-directory views-write VIEWS=$(BUILD)/views_2.0 VIEWS_WORK=$(BUILD)/views_2.0_work RELEASE=2.0
 
 # Write the timing model of corner $1 in a session of its own
 define view_model
