@@ -120,7 +120,8 @@ eco: $(ECO_RESULTS)/final.gds
 ECO_ROUTE_HOOK := $(abspath tools/eco_route.tcl)
 
 $(ECO_STAMPS)/eco: $(RESULTS)/final.gds FORCE
-	$(call stamp,$(RESULTS)/6_final.odb $(RESULTS)/final.def flow/eco2.tcl flow/eco2_edit.tcl flow/eco.mk $(ECO_ROUTE_HOOK) $(ROUTE_CONFIG) flow/gds_pins.py)
+	$(call stamp,$(RESULTS)/6_final.odb $(RESULTS)/final.def flow/eco2.tcl flow/eco2_edit.tcl flow/eco.mk $(ECO_ROUTE_HOOK) \
+		constraints/$(TOP).sdc $(ROUTE_CONFIG) flow/gds_pins.py)
 
 $(ECO_RESULTS)/final.gds: $(ECO_STAMPS)/eco $(GDS_TECH)
 	$(MAKE) --no-print-directory eco-base

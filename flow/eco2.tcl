@@ -64,7 +64,7 @@ source $::env(LAYOUT_DIR)/eco2_edit.tcl
 # Hold every other routed net
 # Each becomes a special net with its shapes copied as special wires, which
 # the router leaves where they are and routes around. Its own wire stays as
-# it was and is compared afterwards.
+# it was, and each of its shapes and vias is compared afterwards.
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
 set held {}
@@ -75,9 +75,10 @@ foreach net [$block getNets] {
     continue
   }
   set swire [odb::dbSWire_create $net ROUTED]
-  set count 0
+  set signature {}
   $shapes begin $wire
   while {[$shapes next $shape]} {
+    set box [$shape getBox]
     if {[$shape isVia]} {
       lassign [$shape getViaXY] x y
       set via [$shape getTechVia]
@@ -85,13 +86,13 @@ foreach net [$block getNets] {
         set via [$shape getVia]
       }
       odb::dbSBox_create $swire $via $x $y NONE
+      lappend signature [list [$via getName] $x $y]
     } else {
-      set box [$shape getBox]
       odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      lappend signature [list [[$shape getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
-    incr count
   }
-  dict set held_wires [$net getName] [list $count [$wire getLength]]
+  dict set held_wires [$net getName] [lsort $signature]
   $net setSpecial
   lappend held $net
 }
@@ -99,7 +100,8 @@ puts "eco: [llength $held] nets held"
 
 # Keep the touched nets of 100 um or more on met3 and met4
 # Their pin spans set the length, as in the flow's own rule for late nets,
-# and they are routed ahead of the short ones.
+# and they are routed ahead of the short ones. The spares' tie nets are left
+# free, and a way into a pin may leave the two layers.
 source $::env(ROUTE_LAYERS_HOOK)
 source $::env(ECO_ROUTE_HOOK)
 set long_nets {}
@@ -156,8 +158,8 @@ route_nets_first $long_nets -output_drc $reports/eco_route_drc.rpt -verbose 1
 # Cure antennas by routing alone
 # A diode would be a new cell, so only bridges to another layer are allowed.
 if {[check_antennas -report_file $reports/eco_antennas.rpt]} {
-  repair_antennas $::env(ANTENNA_DIODE) -jumper_only
-  route_nets_first $long_nets -output_drc $reports/eco_route_drc.rpt -verbose 1
+  bridge_antennas $::env(ANTENNA_DIODE)
+  route_nets_first $long_nets -output_drc $reports/eco_route_drc_bridged.rpt -verbose 1
   if {[check_antennas -report_file $reports/eco_antennas.rpt]} {
     stage_fail "antenna violations remain after bridging"
   }
@@ -172,23 +174,32 @@ foreach net $held {
   }
   $net clearSpecial
 }
-detailed_route -check_only -output_drc $reports/eco_route_drc.rpt -verbose 1
-set handle [open $reports/eco_route_drc.rpt]
+check_routing $reports/eco_check_drc.rpt
+set handle [open $reports/eco_check_drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $handle]]
 close $handle
 if {$violations > 0} {
-  stage_fail "$violations routing violations in $reports/eco_route_drc.rpt"
+  stage_fail "$violations routing violations in $reports/eco_check_drc.rpt"
 }
 puts "eco: no routing violations"
 set changed {}
 foreach net $held {
-  set wire [$net getWire]
-  set count 0
-  $shapes begin $wire
+  set signature {}
+  $shapes begin [$net getWire]
   while {[$shapes next $shape]} {
-    incr count
+    set box [$shape getBox]
+    if {[$shape isVia]} {
+      lassign [$shape getViaXY] x y
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      lappend signature [list [$via getName] $x $y]
+    } else {
+      lappend signature [list [[$shape getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
   }
-  if {[list $count [$wire getLength]] ne [dict get $held_wires [$net getName]]} {
+  if {[lsort $signature] ne [dict get $held_wires [$net getName]]} {
     lappend changed [$net getName]
   }
 }

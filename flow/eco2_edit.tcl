@@ -175,7 +175,7 @@ eco_connect $oam_gate A $accept
 # the address-0 decode drives. That input moves to the tie low of the nearest
 # u_regs cluster. Bit 21 reaches its read register through a chain of
 # inverters, and an or2 of the same cluster adds the decode at the chain's
-# first inverter, with a buf_2 to drive the 140 um back.
+# first inverter, with a buf_2 to drive the 150 um back.
 set bit20_gate [eco_instance u_regs._23633_ a211o_1]
 set address_zero [eco_net $bit20_gate C1]
 if {[eco_net [eco_instance u_regs._23561_ and2_4] X] ne $address_zero} {

@@ -120,10 +120,15 @@ RELEASE ?= 2.1
 
 # Views of release 2.1, the ECO layout, and of release 2.0 beside them
 views:
-	$(MAKE) --no-print-directory views-write $(ECO_LAYOUT) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) RELEASE=2.1
+	$(MAKE) --no-print-directory views-write $(ECO_LAYOUT) VIEWS_SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) RELEASE=2.1
 
 views-2.0:
-	$(MAKE) --no-print-directory views-write VIEWS=$(BUILD)/views_2.0 VIEWS_WORK=$(BUILD)/views_2.0_work RELEASE=2.0
+	$(MAKE) --no-print-directory views-write VIEWS=$(BUILD)/views_2.0 VIEWS_WORK=$(BUILD)/views_2.0_work \
+		VIEWS_SIGNOFF_OUT=$(SIGNOFF_OUT) RELEASE=2.0
+
+# Sign-off output of the layout whose views are checked, release 2.1's unless
+# given
+VIEWS_SIGNOFF_OUT ?= $(ECO_SIGNOFF_OUT)
 
 # Write the timing model of corner $1 in a session of its own
 define view_model
@@ -275,7 +280,7 @@ view-check-spef-%:
 # Compare the models' port timing with the port budgets, by the mean clock
 # arrival at the port registers and by the end of the models' clock tree
 view-check-budgets:
-	$(PYTHON) scripts/liberty_ports.py --sdc $(call view_file,$(TOP).sdc) --arrivals $(SIGNOFF_OUT)/report.json \
+	$(PYTHON) scripts/liberty_ports.py --sdc $(call view_file,$(TOP).sdc) --arrivals $(VIEWS_SIGNOFF_OUT)/report.json \
 		$(call view_file,$(TOP)_$(SLOW_CORNER).lib) $(call view_file,$(TOP)_$(FAST_CORNER).lib)
 
 # Each hub input's window between hold at ff and setup at ss, by the mean
@@ -283,7 +288,7 @@ view-check-budgets:
 .PHONY: hub-windows
 hub-windows:
 	$(call progress,hub input windows of the views)
-	$(PYTHON) scripts/hub_windows.py --views $(VIEWS) --signoff $(SIGNOFF_OUT) --platform $(PLATFORM) \
+	$(PYTHON) scripts/hub_windows.py --views $(VIEWS) --signoff $(VIEWS_SIGNOFF_OUT) --platform $(PLATFORM) \
 		--work $(VIEWS_WORK)/windows --sta $(STA) | tee $(VIEWS_WORK)/hub_windows.txt
 
 # ----------------------------------------------------------------------------

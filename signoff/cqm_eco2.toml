@@ -13,7 +13,7 @@ start = "build/flow/results/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 
 # Targets of the ECO, derived in the plan before its first run: no cell
-# changes, and the 13 nets that the edit touches with a margin of 7
+# changes, and the 12 nets that the edit touches with a margin of 8
 [[goal]]
 figure = "cells_added"
 max = 0
