@@ -50,3 +50,20 @@ cqm_eco1,setup_slack_ns,0.579541
 cqm_eco1,synth_cells,26339
 cqm_eco1,timed_endpoints,38025
 cqm_eco1,wire_length_um,2.77423e+06
+cqm_eco2,bench_dequeue_mcells_per_s,12.86
+cqm_eco2,bench_dequeue_to_read_cycles,5
+cqm_eco2,bench_enqueue_event_cycles,5
+cqm_eco2,bench_enqueue_mcells_per_s,12.86
+cqm_eco2,cell_area_um2,456117
+cqm_eco2,core_area_um2,4.86374e+06
+cqm_eco2,die_area_um2,4.9812e+06
+cqm_eco2,excepted_endpoints,8874
+cqm_eco2,exceptions,10
+cqm_eco2,hold_slack_ns,0.095632
+cqm_eco2,max_delays_ns,11.111
+cqm_eco2,period_ns,11.111
+cqm_eco2,power_mw,90.799
+cqm_eco2,setup_slack_ns,0.448398
+cqm_eco2,synth_cells,25869
+cqm_eco2,timed_endpoints,38133
+cqm_eco2,wire_length_um,2.6038e+06
