@@ -525,3 +525,61 @@ were fixed, and run 102 measured the result.
      - Minor
      - Rewritten.
      - None beyond the files.
+
+Review of the ECO 2 plan
+------------------------
+
+The plan for ECO 2 (release 2.1), a metal-only change on release 2.0's
+routed database, was reviewed in one round against the requirements, the
+architecture, the specification, the RTL of the decision and the register
+read, and 2.0's netlist and placement. The review found the function change
+sound against the decision table, the counters, the purge and fall-back rules
+and the revision read. Its three findings are numbered after the project's
+own rows, and each is fixed in the plan (*Cell queue manager plan*, section
+ECO 2 (release 2.1)).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 43
+     - The limit compare is one ``nand2_4`` net that an ``inv_8`` carries
+       400 um to the decision gates, and the early compare a ``nand2_2``
+       beside it. With only 1x spares, ``limit | (oam & clp & early)`` ahead
+       of the inverter costs about 0.7 ns on the limit path and 1.1 ns from
+       the early compare, against +1.18 ns at the loop's worst endpoint, and
+       an ``or2_1`` driving back to the ``inv_8`` slews at 0.53 ns.
+     - Serious
+     - The plan times every candidate on 2.0's extracted wires with the
+       spares where they are before any routing (``make eco-estimate``). The
+       review's place reads -0.21 ns, so the change enters at the OAM queue
+       gate's limit input, which has 1.5 ns of slack, and the limit compare
+       keeps its gates. The OAM and CLP flags stay off the loop.
+     - Runs 104 to 108: sign-off setup +0.448 ns, slew 0.494 ns at the new
+       output (run 108), after the slew limit failed in runs 104, 106 and
+       107.
+   * - 44
+     - Release 2.0 needed 31 antenna diodes. A spare's input may take only
+       about 60 um of met3 or met4 alone, the new nets run 110 to 540 um,
+       and ECO 1's stage repaired antennas with diodes and detailed
+       placement, which would fail ``cells_added = 0`` and the base layers.
+     - Serious
+     - Antennas are cured by bridges to another layer alone, every other net
+       is held while the touched nets are routed, and the stage fails on any
+       cell added, removed or changed.
+     - The sign-off command's antenna check, ``base_layers`` and
+       ``cells_added`` (run 108: two bridges, 0 cells).
+   * - 45
+     - If a tool update moved one repair buffer, the rebuilt 2.0, the ECO and
+       the frozen check would agree with each other, yet 2.1's metal masks
+       would not fit the base masks cut from run 93's GDS.
+     - Serious
+     - ``make eco-base`` stops the ECO unless 2.0's ``final.def`` has run
+       93's SHA-256, and ``make eco`` runs it first.
+     - ``make eco-base-case``, a copy with one line added, seen to stop; the
+       clean-checkout rebuild of release 2.1.

@@ -5,9 +5,38 @@ The cell queue manager is delivered as one hard block, ``cqm``, with eight
 sky130 SRAM macros inside it. It is instantiated once, between the line-side
 cell hub and the uplink scheduler. Its ports and registers are specified in
 *Cell queue manager interface*. The block is built with 24 profiles, and its
-RTL takes no parameter at the chip level. These notes describe release 2.0,
-the 90 MHz speed grade, built on main (run 93, see the README), unless a row
-says otherwise.
+RTL takes no parameter at the chip level. These notes describe release 2.1,
+ECO 2 on release 2.0's layout (run 108, see the README), and release 2.0, the
+90 MHz speed grade that 2.1 is built on (run 93). Where they differ, the
+notes say so.
+
+Release 2.1
+-----------
+
+Release 2.1 is a change of the metal and via masks alone on release 2.0. The
+chip takes it by new masks from ``mcon`` up over 2.0's base masks.
+
+================== ====================================================================
+Item               Release 2.1 against release 2.0
+================== ====================================================================
+Function           An OAM or RM cell with CLP=1 is also discarded once its queue
+                   reaches ``EARLY_CLP1``, and counted in ``START_DISCARDS``;
+                   ``INFO[31:20]`` reads revision 2 (*Cell queue manager interface*)
+Masks that change  ``mcon``, ``met1``, ``via``, ``met2``, ``via2``, ``met3``, ``via3``
+                   and ``met4``, with ``met4``'s fill (see the table below)
+Masks that stay    Every layer below ``mcon`` (wells, diffusion and tap, implants,
+                   poly, ``licon``, ``li1``), ``via4`` and ``met5``; every cell's own
+                   shapes and every cell's place
+Outline, pins      Unchanged: the same die and core, signal pins, layers, pin order
+                   and supply straps, which ``make lef-compare`` checks
+Port timing        The same budgets; the models meet them by both readings (see
+                   Port timing)
+Clock, power       Unchanged: 90 MHz, 90.8 mW on the sustained workload
+Spare cells        Five used, 461 left (see Spare cells)
+================== ====================================================================
+
+Software that reads the revision can tell 2.1 from 2.0. The decision for
+user data, the other counters and the scheduler events do not change.
 
 Release 2.0
 -----------
@@ -31,13 +60,13 @@ Port timing        The same budgets in ns, now against 11.111 ns; the models mee
 Power              90.8 mW on the sustained workload at 90 MHz (82.9 mW at 82 MHz)
 Spare cells        466 spare cells in 18 clusters for later metal-only changes
                    (see Spare cells)
-Views              Take release 2.0's views from ``make views`` on main; releases
+Views              Take release 2.0's views from ``make views-2.0`` on main; releases
                    1.0 and 1.1 rebuild from their release commits
 ================== ====================================================================
 
-Software written for release 1.1 runs unchanged. The block can't tell its
-speed grade, and both grades read revision 1, so the chip tells the grades
-apart.
+Software written for release 1.1 runs unchanged on release 2.0. The block
+can't tell its speed grade, and releases 1.1 and 2.0 both read revision 1, so
+the chip tells the grades apart.
 
 Outline and pins
 ----------------
@@ -145,7 +174,9 @@ the port registers:
 ``make views-check`` fails where either reading is below 0. The table gives
 the margin of the worst port of each group by both readings, for release 1.1
 at 12.195 ns (run 60's views) and release 2.0 at 11.111 ns (run 93's views).
-Every figure of release 2.0 is 0 or more by both readings.
+Every figure of release 2.0 is 0 or more by both readings. Release 2.1's
+views (run 108) give the same figures within 0.001 ns, and their smallest
+margins are +0.069 ns by the mean reading and +0.082 ns from the tree's end.
 
 .. list-table:: Model port timing margins against the budgets, mean reading / tree-end reading (ns)
    :header-rows: 1
@@ -406,6 +437,30 @@ flops are clocked by ``clk`` and are on no scan chain. The instances are
 named ``spare_<cluster>_<cell>_<n>``, and ``build/flow/reports/spare_cells.txt``
 lists each with its cluster and starting place.
 
+ECO 2 uses five of them, and 461 are left for the next change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Used by ECO 2
+     - Left
+   * - ``enqueue_1``
+     - ``nand2_1_0``, ``nand2_1_1``, ``inv_2_0``
+     - two ``nand2_1``, three ``inv_2``, and the rest of the cluster
+   * - ``regs_0``
+     - ``or2_1_1``, ``buf_2_0``, and its tie low for one input of bit 20's
+       gate
+     - one ``or2_1``, one ``buf_2``, and the rest of the cluster
+   * - Every other
+     - none
+     - all
+
+A spare's drive 2 output reaches about 340 um in the row channel's pipeline
+within the 0.5 ns slew limit only with three times the spacing, and the
+decision logic lies 300 um or more from every cluster (*Cell queue manager
+plan*, section ECO 2 (release 2.1)).
+
 Estimates
 ---------
 
@@ -425,20 +480,25 @@ sram-read-estimate``), against +0.655 ns at sign-off.
 Open at release
 ---------------
 
-Nothing is open at release 2.0, and the project has no ``signoff/pending``. The
-solver's macro draw of the SRAMs puts one via4 at 90.3% of the LEF's limit
-(see Electromigration), within the limit itself and listed with the report.
+Nothing is open at release 2.1 or 2.0, and the project has no
+``signoff/pending``. The solver's macro draw of the SRAMs puts one via4 at
+90.3% of the LEF's limit (see Electromigration), within the limit itself and
+listed with the report. In 2.1 the new output into the OAM queue gate slews at
+0.494 ns at ss against the 0.5 ns limit, the thinnest electrical figure of
+the block.
 
 Hand-off views
 --------------
 
-``make views`` writes release 2.0's views into ``build/views`` from the final
+``make views`` writes release 2.1's views into ``build/views`` from the ECO
 layout and the parasitics that the sign-off command extracts from it, so it
-runs after ``make signoff``. It then reads every view back
-(``make views-check``). ``make lef-compare LEF_BASE=<release 1.1's cqm.lef>``
-compares the abstract with release 1.1's: on run 93 the outline, the 472
-signal pins with their order along each edge, and all 33 straps of each
-supply are equal.
+runs after ``make signoff``, and ``make views-2.0`` writes release 2.0's into
+``build/views_2.0``. Each reads every view back (``make views-check``).
+``make lef-compare LEF_BASE=<an earlier release's cqm.lef>`` compares the
+abstract with an earlier one: release 2.1's outline, 472 signal pins with
+their order along each edge, and all 33 straps of each supply equal release
+2.0's and release 1.1's (run 108), as release 2.0's equal release 1.1's (run
+93).
 
 ========================== ==================================================
 File                       Contents

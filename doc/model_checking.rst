@@ -233,6 +233,16 @@ With the earlier flush rule, which always left purged mode, and its looser
 output check, the models had 2,726,878 and 6,410,848 states. The present rule
 adds 8% to the pipeline model and 20% to the operation model.
 
+ECO 2's patch gives the operation model a kind of arrival of its own for an
+OAM cell with CLP=1, which is discarded at ``EARLY_CLP1``, and leaves the
+pipeline model as it is. On the patched copy (``make eco-model``, four
+threads, 2026-12-21) the pipeline model gave 2,958,514 states in 116 s and the
+operation model 9,326,550 states in 135 s, both with no error found, and
+every variant and the waiver still failed as above. No variant takes the new
+rule out: the model shows that the rule keeps ownership, order and the
+frame rules, not that the rule is present, which the bench's ``oam_clp1``
+tests show on the RTL.
+
 The pipeline model found no case in which the plan's bypasses are not enough.
 
 Decisions forced by the models

@@ -1364,6 +1364,211 @@ grid currents with the SRAMs drawn at their ring exits
 (``runs/99_ring_exits.rst``). The supply grid figures come from ``make em`` on
 run 93's layout (run 102), the others from run 93.
 
+ECO 2 (release 2.1)
+-------------------
+
+Release 2.0 is the base layout of the next chip, and release 2.1 changes it
+by metal and vias alone. An OAM or RM cell with CLP=1 is then also discarded
+at ``EARLY_CLP1``, and ``INFO`` reads revision 2 (*Cell queue manager
+interface*, sections Discard decision and Registers). The chip takes 2.1 by
+new metal masks over 2.0's base masks, so the change is made with the spare
+cells that 2.0 placed, and no cell is added, removed, resized or moved.
+
+``make`` still builds release 2.0 byte for byte as run 93, and ECO 2 runs on
+that database, as ECO 1 did on release 1.0's:
+
+* ``make eco-src`` applies ``eco/2_oam_clp1.patch`` to a copy of the RTL, the
+  bench, the reference model and the Murphi models under
+  ``build/eco/src``, and ``make eco-synth`` synthesizes the copy, the
+  reference for the equivalence checks.
+* ``make eco-base`` stops unless 2.0's ``final.def`` has run 93's SHA-256
+  (``763792aa...``), because 2.1's metal masks must land on the base masks cut
+  from that layout, not on a rebuild that a tool update has moved.
+* ``make eco-estimate`` times the edit on 2.0's extracted wires before any
+  routing, and ``make eco`` runs ``flow/eco2.tcl`` on 2.0's final database and
+  writes the ECO layout under ``build/eco/results``.
+* ``signoff/cqm_eco2.toml`` signs it off against the locked 90 MHz limits
+  unchanged, with a ``[frozen]`` table from 2.0's final DEF that keeps the
+  ports, pins, pin order, outline, clock tree and base layers.
+
+Where the change meets the netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The nets of 2.0's final netlist were found by simulating the logic cones
+that feed them against the RTL's expressions, from random register values,
+and each candidate edit was then proved equal to the patched RTL by the
+equivalence checker before any routing. The decision meets the change in
+four places, all at the east end of the row channel's pipeline, and every
+figure below is from the sign-off command's extraction of run 93 at ss.
+
+================================= ======================= =========================================
+Net                               Cells                   In run 93
+================================= ======================= =========================================
+Limit compare (1 at the limit or  ``nand2_4`` at (1394.7,  +1.191 ns on its compare input, the
+short of buffer)                  1044.5), then an        loop's worst endpoint
+                                  ``inv_8`` that carries
+                                  it 400 um west
+Early compare (threshold chosen   ``nand2_2``, ``inv_6``  arrives at 11.374 ns, 0.7 ns after the
+by CLP)                           at (1459.6, 1047.2),    limit compare, +1.185 ns
+                                  ``inv_8`` at (1209.8,
+                                  1049.9)
+OAM queue term, NAND of the       ``nand2_2`` at (986.7,  +1.484 ns
+inverted limit compare and the    1001.0)
+OAM flag
+OAM and CLP flags                 repeater trees from the arrive near 6.4 ns, +1.8 to +6.1 ns
+                                  R stage in the south
+                                  band
+================================= ======================= =========================================
+
+Every OAM and RM decision passes through the OAM queue term, so only that
+gate needs the new rule: its input from the limit compare becomes
+``!limit & !(clp & early)``, while the OAM flag on its other input keeps user
+data out of the change. The early compare and the CLP flag both pass the
+``u_enqueue`` cluster beside the loop, where the term can be formed, but the
+gate lies 340 um west of it, and of any cluster.
+
+The candidates below were each applied to 2.0's database and timed with
+``make eco-estimate``, in which the touched nets take the spanning tree of
+their pins at the flow's signal wire capacitance (0.192 fF/um) and every other
+net keeps its extraction. The slew limit is the constraints' 0.5 ns.
+
+=== ============================================================ ============= ==================
+    Edit                                                         Setup at ss   Worst slew
+=== ============================================================ ============= ==================
+a   Limit compare's second input through a ``mux2_1`` that the   -0.813 ns     0.82 ns
+    early compare's last input selects
+b   As a, the select from the early compare's ``inv_6``          -0.643 ns     0.45 ns
+c   Ahead of the ``inv_8`` (the review's place): the limit       -0.211 ns     0.66 ns
+    inverted, then NANDed with ``!(oam & clp & early)``
+d   OAM gate's flag input: two ``nor2_1`` and a ``buf_2`` from   +0.094 ns     0.55 ns
+    the early compare's ``inv_8``
+e   OAM gate's flag input: ``nand2(clp, early)``,                +0.432 ns     0.51 ns
+    ``nand2(oam, ...)``, ``inv_2``, the flag from its tree
+f   OAM gate's limit input: ``nand2(clp, early)``,               +0.445 ns     0.51 ns
+    ``nand2(!limit, ...)``, ``inv_2``
+g   The early compare's ``inv_8`` fed ``early & !(oam & !clp)``, +0.138 ns     0.51 ns
+    the OAM gate's limit input from the existing
+    ``!(limit | early)`` gate
+h   f with a relay ``inv_2`` from a ``u_regs`` cluster halfway   +0.012 ns     0.47 ns
+=== ============================================================ ============= ==================
+
+A mux select costs 1.1 ns at ss, and the early compare arrives too late for
+any gate on the limit compare's path (a to c). The OAM gate has 1.5 ns of
+slack on its limit input, so its edits keep the loop. Edit e was chosen
+first (run 104) and missed the slew limit twice, on its 340 um output and on
+the OAM flag's tree, which it loaded with 400 um more. Edit f needs no flag
+from the west and replaced it (run 106). Its output, an ``inv_2`` driving
+340 um, is the one item near the limit: the channel's coupling gave
+0.2 fF/um in place of the estimate's 0.192, and the stage therefore routes it
+first with three times the spacing (``runs/104_eco2.rst``).
+
+The revision bits are constants of the read word at address 0. Bit 20 is set
+there through input C1 of an ``a211o_1``, which the address-0 decode drives,
+and that input moves to a tie low. Bit 21 reaches its read register through a
+chain of four inverters and is 0 at address 0, so an ``or2_1`` adds the
+decode at the chain's first inverter. The ``or2_1`` alone would drive the
+150 um back at 0.53 ns, so a ``buf_2`` follows it. The read path has 3.8 ns
+of slack.
+
+Spare cells and nets
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Cluster
+     - Place (um)
+     - Inputs, from
+     - Output, to
+   * - ``nand2_1_0``
+     - ``enqueue_1``
+     - 1287.5, 1060.8
+     - CLP, ``inv_4`` at 1262.2, 1066.2; early compare, the ``inv_6``'s wire
+       passing the cluster
+     - ``eco2_not_clp1_early``, 8 um
+   * - ``nand2_1_1``
+     - ``enqueue_1``
+     - 1284.3, 1052.6
+     - inverted limit, ``inv_8`` at 1398.9, 1044.5 (115 um)
+     - ``eco2_oam_discard``, 5 um
+   * - ``inv_2_0``
+     - ``enqueue_1``
+     - 1280.2, 1049.9
+     -
+     - ``eco2_oam_accept``, the OAM gate's limit input, 340 um
+   * - ``or2_1_1``
+     - ``regs_0``
+     - 749.8, 1074.4
+     - bit 21's first inverter (140 um); address-0 decode, ``and2_4``
+       (190 um)
+     - ``eco2_revision_21_gate``, 8 um
+   * - ``buf_2_0``
+     - ``regs_0``
+     - 742.0, 1079.8
+     -
+     - ``eco2_revision_21``, bit 21's second inverter, 150 um
+   * - tie low
+     - ``regs_0``
+     -
+     -
+     - bit 20's ``a211o_1`` input C1
+
+The edit touches 12 nets: the five new ones above, the early compare, the
+inverted limit, CLP, bit 21's first inverter output, the address-0 decode,
+and the tie nets of both clusters. The ECO's goals are 0 cells added,
+removed, resized and moved, and at most 20 nets rerouted, the 12 with a
+margin of 8. With the estimate (setup +0.445 ns, the loop's worst endpoint
+from +1.191 ns) the ECO was expected to meet 90 MHz. The OAM and CLP flags
+stay off the loop, and the late input of each new gate is the early compare.
+
+The stage
+~~~~~~~~~
+
+``flow/eco2.tcl`` records every cell, takes out the metal fill, and opens an
+edit session of the global router, in which ``flow/eco2_edit.tcl`` finds each
+object by name, checks it against the table above and reconnects the spares.
+It then holds every other routed net: each becomes a special net with its
+shapes copied as special wires, which the router routes around and never
+moves. The touched nets of 100 um or more are held to met3 and met4, as the
+flow holds long late nets, and are routed first, the spares' long outputs
+with three times the spacing. An antenna is cured only by a bridge to another
+layer. The held nets are then released, and the stage fails on a routing
+violation, a held net whose wire changed, or any cell added, removed or
+changed. The fill goes back except where it lies within the fill rules' 3 um
+of a new wire, and the layout is timed on extracted wires and written.
+
+``make eco-masks`` compares 2.1's GDS with 2.0's with ``scripts/mask_compare.py``
+(``tests/cases/mask_compare_bad`` holds its bad cases). Every layer below
+``mcon`` and every cell's own shapes must be the same, so a new via's
+``li1`` pad counts only where it leaves the cell's own ``li1``, and each metal
+or via layer that differs is listed with its area.
+
+Measured results of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 108, ``make eco-signoff SIGNOFF_ARGS=--record`` on run 93's rebuilt
+layout, is the ECO run (``runs/104_eco2.rst``). Figures through the SRAMs,
+power, IR drop and the currents are estimates.
+
+================================================== ========================== ==============================
+Figure                                             Target                     Run 108
+================================================== ========================== ==============================
+Setup slack, ``func``, ss                          0 ns or more at 11.111 ns  +0.448 ns (estimate +0.445 ns)
+Hold slack, ``func`` at ff and ``shift`` at ss     0 ns or more               +0.096 ns, +0.517 ns
+Slew at the new output into the OAM queue gate     0.5 ns or less             0.494 ns (estimate 0.508 ns)
+Cells added, removed, resized, moved               0                          0, 0, 0, 0
+Nets rerouted                                      at most 20                 13 (12 DEF entries differ)
+Base layers, cells' own shapes                     release 2.0's              the same
+Masks that change                                                             ``mcon`` to ``met4``, eight
+Port budgets in the models, both readings          0 ns or more               +0.069 ns, +0.082 ns
+Supply grid currents, SRAMs at ring exits          54% of the LEF's limit     45.0%, as release 2.0
+================================================== ========================== ==============================
+
+The stage's own last slack, +0.433 ns on its extraction, is 15 ps from
+sign-off's on the same path. Every other figure of release 2.0's table holds
+for 2.1 unchanged.
+
 Size by unit
 ------------
 

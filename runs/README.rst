@@ -298,6 +298,72 @@ Run   Change                                                     Stage reached  
       and 102                                                                                       0.655 s    0.096 s
 ===== ========================================================== ======================== ========= ========== ========= ========= ====
 
+Runs 104 to 108 are ECO 2 on release 2.0's final database, each an ECO stage
+on run 93's layout, which ``make`` rebuilt byte for byte. WNS and hold are the
+sign-off command's, or the stage's own on its extraction where marked e.
+Added, resized and moved cells and rerouted nets are the sign-off command's
+``[frozen]`` figures. The slew is the worst against the constraints' 0.5 ns,
+by the sign-off command's extraction, or the stage's where marked e. Overflow
+is none in each: the incremental global route stored no congestion marker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Stage reached
+     - WNS (ns)
+     - Hold (ns)
+     - Added, resized, moved
+     - Rerouted
+     - Slew (ns)
+     - DRC
+   * - 104
+     - edit e: the OAM gate's flag input, the flag from its tree
+     - sign-off slack, failed (slew)
+     - 0.299
+     - 0.096
+     - 0, 0, 0
+     - not read
+     - 0.611
+     -
+   * - 105
+     - 104 with twice the spacing on the five long nets
+     - ECO stage
+     - 0.227 e
+     - 0.106 e
+     -
+     -
+     - 0.70 e
+     -
+   * - 106
+     - edit f: the OAM gate's limit input, long nets routed first
+     - sign-off slack, failed (slew)
+     - 0.403
+     - 0.096
+     - 0, 0, 0
+     - not read
+     - 0.529
+     -
+   * - 107
+     - 106 with the spares' long outputs at twice the spacing
+     - sign-off slack, failed (slew)
+     - 0.424
+     - 0.096
+     - 0, 0, 0
+     - not read
+     - 0.514
+     -
+   * - 108
+     - 107 at three times the spacing
+     - sign-off, passed
+     - 0.448
+     - 0.096
+     - 0, 0, 0
+     - 13
+     - 0.494
+     - 0
+
 The records below give the cause and fix of each run that decided something.
 
 - ``01_profile_count.rst``: size at the first full synthesis, and the
@@ -334,3 +400,5 @@ The records below give the cause and fix of each run that decided something.
 - ``99_ring_exits.rst``: the SRAMs' current drawn where their own layout
   joins their met4 ring sides, the 54% bar checked on that draw, and the
   clean-checkout rebuild of the release (runs 99 to 103).
+- ``104_eco2.rst``: ECO 2 on release 2.0's layout, from the first edit to
+  its sign-off (runs 104 to 108).

@@ -1,0 +1,153 @@
+Runs 104 to 108: ECO 2 on release 2.0's layout
+==============================================
+
+ECO 2 discards OAM and RM cells with CLP=1 at ``EARLY_CLP1`` and moves the
+revision to 2, with metal and vias alone on run 93's layout. Each run below
+is ``make eco`` on that layout (``make eco-base`` found its ``final.def``
+equal to run 93's every time), about four minutes on eight threads, followed
+by the sign-off command's slack, electrical and frozen checks (``--only``,
+six minutes) or, for run 108, the whole of ``make eco-signoff``. The edit
+itself is described in *Cell queue manager plan*, section ECO 2 (release
+2.1), with the candidates and their estimates.
+
+Before run 104
+--------------
+
+Two tries of the routing method ran on a first form of the edit (a ``mux2_1``
+on the limit compare's second input) in scratch folders. With every other
+net only marked dont_touch, the router moved two neighbouring nets to make
+way for the new wires (``net6969`` and ``net9701``). With every other net made
+special and its shapes copied as special wires, only the touched nets changed,
+so the stage holds nets that way. Both routed the edit in seconds. The
+estimate then showed that form at -0.81 ns, and the plan chose edit e.
+
+Run 104: the OAM flag input (edit e)
+------------------------------------
+
+The OAM queue gate's flag input takes ``oam & !(clp & early)``, formed by two
+``nand2_1`` and an ``inv_2`` of the ``enqueue_1`` cluster, with the OAM flag
+brought 400 um from its repeater tree. The estimate gave +0.432 ns and
+0.511 ns of slew on the 340 um output. The sign-off command's checks::
+
+    PASS  slack        setup 0.29867 ns
+    FAIL  electrical   slew/func/ss_100C_1v60: 7 pins over; worst remap24051/B 0.6107 ns (at most 0.5),
+                       spare_enqueue_1_inv_2_0/Y 0.6106 ns (at most 0.5)
+    PASS  frozen       6 of 6 items passed
+
+The other five pins were the OAM flag's ``inv_6`` and its loads at
+0.554 ns. The channel's coupling gave the 352 um output 0.083 pF, 0.236 fF/um
+against the estimate's 0.192, and the flag's tree grew to 747 um.
+
+``make eco-masks`` on this layout flagged ``li1``: the new vias' ``li1``
+pads differ in the top's wiring. Each lies inside the pin of the cell that it
+lands on, so the ``li1`` mask is the same. The comparison now judges each
+layer that the wiring changes with every shape of that layer in the area,
+the cells' own included, and passes ``li1``.
+
+Run 105: twice the spacing on the long nets
+-------------------------------------------
+
+The five touched nets of 200 um or more got twice the spacing on met3 and
+met4. They detoured around the held nets, the OAM flag's tree to 1,308 um and
+the output to 453 um, and the stage's own extraction read 0.70 and 0.59 ns at
+their pins. No sign-off run was made.
+
+Run 106: the limit input (edit f)
+---------------------------------
+
+The OAM queue gate's other input, the inverted limit compare, takes
+``!limit & !(clp & early)``, so the OAM flag stays where it is and only the
+output crosses the channel. The touched nets of 100 um or more are routed
+before the rest (the router's own option, in ``tools/eco_route.tcl``). The
+estimate gave +0.445 ns. At sign-off::
+
+    PASS  slack        setup 0.4029 ns
+    FAIL  electrical   slew/func/ss_100C_1v60: 2 pins over; worst remap24051/A 0.5286 ns (at most 0.5),
+                       spare_enqueue_1_inv_2_0/Y 0.5285 ns (at most 0.5)
+
+The output was 353 um, 0.068 pF by the stage's extraction.
+
+Run 107: the spares' long outputs spaced and routed first
+---------------------------------------------------------
+
+The two long outputs of spares (the OAM term and bit 21) got twice the
+spacing and were routed before every other net. They kept their length
+(352 um), the stage read 0.060 pF, and sign-off 0.5138 ns at the same two
+pins with setup +0.4237 ns. The sign-off command extracts with the kit's
+maximum rules, 11% more capacitance on this net than the stage's own rules.
+
+Run 108: three times the spacing
+--------------------------------
+
+With three times the spacing the output took 335 um (281 um on met3, 52 um
+on met4), 0.0584 pF by the stage's rules and 0.0640 pF by the sign-off
+command's. Its slew is 0.494 ns at the OAM gate, 6 ps within the limit, and
+setup +0.448 ns on the loop's worst endpoint through the new gates.
+
+``make eco-signoff SIGNOFF_ARGS=--record`` on this layout (commit
+``fb489d9``, the stage's layout then rebuilt unchanged at ``a71fb92``) is the
+ECO run. Every part passed::
+
+    SIGNOFF PASS cqm_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
+    PASS  frozen       6 of 6 items passed (ports, pins, pin_order, outline, clock_tree, base_layers: 0 changes)
+    PASS  goals        cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0 (at most 0),
+                       nets_rerouted 13 (at most 20)
+    PASS  antenna      0 nets break an antenna rule
+    PASS  drc, lvs     0 violations; 392055 instances, 42577 nets and 474 ports compared
+    PASS  eco-scan-shift: scan_shift: all 8 chains shift correctly
+    PASS  eco-em: Result: PASS
+    PASS  eco-masks: mask_compare: PASS ... mask levels mcon met1 via met2 via2 met3 via3 met4
+
+The 12 nets whose DEF entries differ are the edit's. The sign-off command
+counts 13 rerouted and does not name them. The stage bridged one antenna on
+a touched net to another layer and added no cell. Its log of the route before
+the held nets are released counts the held nets' copies against their own
+wires (336,589 cut shorts); the router's own check after the release finds
+none, and the sign-off command's routing and DRC checks agree.
+
+Timing of the changed paths, at ss by the sign-off command's extraction:
+
+============================================== ============ ============ ================
+Path, by the pin it passes                     Run 93       Estimate     Run 108
+============================================== ============ ============ ================
+Limit compare (``nand2_4`` input A)            +1.191 ns    +0.699 ns    +0.667 ns
+Early compare (``inv_6`` output)               +1.185 ns    +0.445 ns    +0.448 ns
+Early compare's own loads (``inv_8`` output)   +1.185 ns                 +1.152 ns
+OAM queue gate, new input                      +1.484 ns    +0.445 ns    +0.448 ns
+Revision bit 21 to its read register           +3.803 ns    +2.662 ns    +2.533 ns
+Revision bit 20 to its read register           +3.321 ns    +3.321 ns    +3.309 ns
+Worst setup of the block                       +0.655 ns    +0.445 ns    +0.448 ns
+============================================== ============ ============ ================
+
+The loop's worst endpoint is ``d_decision[10]`` before and after. The limit
+compare's path loses 0.5 ns because it now reaches the OAM gate through the
+new ``nand2_1`` and ``inv_2`` and the 335 um output, where it had 1.5 ns of
+slack before.
+
+The stage's own last slack is +0.433 ns on its extraction with the platform's
+rules, on the same path as sign-off's +0.448 ns, 15 ps apart. Sign-off
+extracts with the kit's maximum rules, 10% more capacitance on the new
+output, and the clock arrives later by about as much, so the slack moves
+little. At its start, on release 2.0's layout, the stage read +0.757 ns
+where sign-off reads +0.655 ns: sign-off's worst path there is
+``sch_deq_valid`` into the dequeue engine, an input whose driver and budget
+the sign-off command models in its own way, while the stage times the flow's
+constraints, in which that path is not the worst.
+
+Masks that differ from release 2.0's (``make eco-masks``), as XOR of the
+masks in um2: ``met3`` 551.6, ``met4`` 105.7 and its fill 493.6 (271 fill
+shapes taken out within 3 um of the new wires), ``met1`` 45.5, ``met2``
+18.6, ``via3`` 3.08, ``via2`` 1.44, ``via`` 1.28, ``mcon`` 0.98. The new
+vias' ``li1`` pads (0.98 um2) lie inside the pins they land on, so the
+``li1`` mask is unchanged. ``via4`` and ``met5`` do not change.
+
+``make views RUN=108`` wrote and read back release 2.1's views: every part
+passed, with the smallest port margin +0.069 ns by the mean reading (AHB input
+hold at ff) and +0.082 ns from the tree's end (hub input hold at ff),
+against release 2.0's +0.069 and +0.083 ns. ``make lef-compare`` found the
+abstract equal to release 2.0's (run 93's views) and release 1.1's (run 61's)
+in outline, signal pins, pin order and all 33 straps of each supply.
+``make em`` on the ECO layout gave release 2.0's figures within 0.01 mA.
+
+What was not tried: routing the new nets on met1 to met3 alone, which would
+leave ``via3`` and ``met4`` unchanged.
