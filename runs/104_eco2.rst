@@ -13,8 +13,8 @@ itself is described in *Cell queue manager plan*, section ECO 2 (release
 Before run 104
 --------------
 
-Two tries of the routing method ran on a first form of the edit (a ``mux2_1``
-on the limit compare's second input) in scratch folders. With every other
+Two tries of the routing method ran on a first form of the edit (edit a, a
+``mux2_1`` on the limit compare's second input) in scratch folders. With every other
 net only marked dont_touch, the router moved two neighbouring nets to make
 way for the new wires (``net6969`` and ``net9701``). With every other net made
 special and its shapes copied as special wires, only the touched nets changed,
@@ -151,3 +151,28 @@ in outline, signal pins, pin order and all 33 straps of each supply.
 
 What was not tried: routing the new nets on met1 to met3 alone, which would
 leave ``via3`` and ``met4`` unchanged.
+
+Checks of the ECO's own on bad inputs
+-------------------------------------
+
+``make eco-base-case`` gives the base check a copy of 2.0's ``final.def``
+with one comment line added, and the check stopped as it must::
+
+    eco: FAIL: build/eco/base_case/final.def has SHA-256 55a4865b1ef1a9042023a8c0bd12b556c48b7272874633d085d2409659907e02,
+    not run 93's 763792aa2b4fc526f6e72124f1218f3619fdd9f09874807d9de682bd72d6cbd2; the ECO's masks would not fit the base masks
+    eco-base-case: the base check stopped on the changed DEF
+
+``make mask-compare-cases`` runs the mask comparison on the generated pairs of
+``tests/cases/mask_compare_bad``. Each changed copy failed and the met2 wiring
+change passed::
+
+    mask-compare-cases: poly_in_top: exit 1, mask_compare: FAIL: faults: 1
+    mask-compare-cases: library_li1: exit 1, mask_compare: FAIL: faults: 1
+    mask-compare-cases: instance_moved: exit 1, mask_compare: FAIL: faults: 1
+    mask-compare-cases: unclassified_layer: exit 1, mask_compare: FAIL: faults: 2
+    mask-compare-cases: met2_wiring: exit 0, mask_compare: PASS ... metal layers that differ: met2.drawing
+
+The equivalence checker, run on each candidate's edited netlist against the
+patched RTL before any routing, proved edits a, d, e and f equal to it, and
+left edit a against the unpatched RTL without a proof (exit 2), as a changed
+function must.
