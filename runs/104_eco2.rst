@@ -1,4 +1,4 @@
-Runs 104 to 108: ECO 2 on release 2.0's layout
+Runs 104 to 111: ECO 2 on release 2.0's layout
 ==============================================
 
 ECO 2 discards OAM and RM cells with CLP=1 at ``EARLY_CLP1`` and moves the
@@ -149,8 +149,94 @@ abstract equal to release 2.0's (run 93's views) and release 1.1's (run 61's)
 in outline, signal pins, pin order and all 33 straps of each supply.
 ``make em`` on the ECO layout gave release 2.0's figures within 0.01 mA.
 
-What was not tried: routing the new nets on met1 to met3 alone, which would
-leave ``via3`` and ``met4`` unchanged.
+Run 110: the touched nets on met1 to met3
+-----------------------------------------
+
+Run 110 asked whether a route below met4 would leave ``via3`` and ``met4``
+as release 2.0's and so shorten the list of masks. It is ``make eco`` in a
+scratch folder on run 109's rebuild of release 2.0 (``final.def`` equal to
+run 93's), at commit ``ec4e284`` with this change to ``flow/eco2.tcl``, which
+was not committed::
+
+    -hold_nets_to_layers $long_nets met3 met4
+    +hold_nets_to_layers $long_nets met2 met3
+    +set short_nets [lmap net [dict values $eco_touched] {expr {[lsearch -exact $long_nets $net] < 0 ? $net : [continue]}}]
+    +hold_nets_to_layers $short_nets met1 met3
+    -create_ndr -name eco_spacing -spacing {met3 *3 met4 *3}
+    +create_ndr -name eco_spacing -spacing {met2 *3 met3 *3}
+
+The stage routed the same 12 nets with no routing violation, the held nets'
+wires unchanged and no cell changed, and needed no antenna bridge. Its own
+last slack was +0.419 ns. The sign-off command's slack and electrical checks
+(``--only``, four threads) passed with setup +0.454 ns and hold +0.096 ns at
+ff, and a query on that run's extraction gave the new output 0.486 ns of
+slew at the OAM gate.
+
+``make eco-masks`` passed, but the list of masks did not get shorter::
+
+    mask_compare: layer via3.drawing 70/44 (metal) differs: mask XOR 0.3200 um2 ... 30056 shapes old, 30048 new
+    mask_compare: layer met4.drawing 71/20 (metal) differs: mask XOR 12.8202 um2 ... 26665 shapes old, 26652 new
+    mask_compare: PASS: ... mask levels mcon met1 via met2 via2 met3 via3 met4
+
+``via3`` and ``met4`` lose shapes and gain none. In release 2.0 the inverted
+limit compare (``net21307``, 4 met4 segments) and the early compare
+(``u_enqueue._0771_``, 1) run on met4, and the stage takes out and routes
+again every net whose pins change, so their met4 wires go whatever layers
+the new route uses. The other layers differ by ``met3`` 563.7 um2 and its
+fill 0.16, ``met2`` 66.7, ``met1`` 46.3, ``via2`` 4.08, ``via`` 1.42 and
+``mcon`` 0.92. Keeping ``via3`` and ``met4`` needs those two nets' met4
+wires kept and cut at the pins that leave them, which the stage does not do.
+Run 110 therefore gains no mask.
+
+Run 111: the rewired nets' met4 wires kept
+------------------------------------------
+
+Run 111 kept those wires. It is ``make eco`` and ``make eco-masks`` in the
+same scratch folder, with ``runs/111_kept_wires.patch`` applied to
+``flow/eco2.tcl`` (the command that runs it heads the patch) and the wire of
+the inverted limit compare drawn in ``runs/111_net21307_wire.txt``; a second
+run from the committed files wrote the same ``final.def``:
+
+- The early compare and CLP only gain a pin, so their wires are not taken
+  out, and the router adds a branch to each spare's input and leaves the rest
+  as it was (CLP held to met1 to met3, the early compare to met2 and met3).
+- The inverted limit compare loses the OAM gate's input. Its wire is drawn
+  again from release 2.0's DEF without the stub into that input below the
+  via3 at (1006.94, 1001.98), so that the via3 and the met4 above it stay, as
+  a dead end with a met3 pad; a branch on met2 and met3 joins the spare's
+  input to the driver's met2. The net is then held like every untouched net.
+
+Scratch tries on the way showed why each part is needed. Left to the router,
+with or without the stub, the inverted limit compare was routed again with
+new met4 jumpers: a branch from its met3 trunk to the spare's ``nand2_1``
+input broke the side-area antenna ratio on met3 (2,571 against 400), since in
+release 2.0 the trunk reaches its gates only through met4. A branch from the
+driver's own met2 keeps the gate tied to the driver's diffusion while met3 is
+etched. A met3 jog in place of the pad closed the dead end and changed
+nothing else.
+
+The stage routed the rest with no violation but the three dead ends of that
+stub, which it leaves out of its count only in this try, and found no
+antenna violation. The masks and the stage's timing::
+
+    mask_compare: layer via3.drawing 70/44 (metal) differs: mask XOR 0.0800 um2 within 1008.680,995.080 1008.880,995.960 um
+    mask_compare: layer met4.drawing 71/20 (metal) differs: mask XOR 0.3228 um2 within 1008.615,995.015 1008.945,996.025 um
+    eco: final: setup 0.278 ns, hold 0.106 ns
+
+The kept trunk holds the met3 tracks at y 1012 to 1016 um that the new output
+to the OAM gate took in the other runs. With three times the spacing it
+found no straight met3 track, ran south through met1 and met2 in 137
+segments, and crossed the kept met4 column by a met4 jumper of its own (two
+via3 cuts), outside the layers that it was held to. Setup at the stage fell
+to +0.278 ns, 0.14 to 0.16 ns below the other edit f runs' stage figures.
+Its slew was not read, and the sign-off command was not run on it.
+
+Runs 110 and 111 show that with these spares ``via3`` and ``met4`` stay only
+if both the new 335 um output and the inverted limit compare run west along
+the channel on met3 and below, and that the channel then has no straight
+track with the spacing that keeps the output's slew within 0.5 ns. Release
+2.1 stays run 108's layout. Run 110's layout, at the same eight masks, would
+have bought 8 ps of slew and 6 ps of setup for a new ECO run and rebuild.
 
 Checks of the ECO's own on bad inputs
 -------------------------------------

@@ -298,8 +298,9 @@ Run   Change                                                     Stage reached  
       and 102                                                                                       0.655 s    0.096 s
 ===== ========================================================== ======================== ========= ========== ========= ========= ====
 
-Runs 104 to 108 are ECO 2 on release 2.0's final database, each an ECO stage
-on run 93's layout, which ``make`` rebuilt byte for byte. WNS and hold are the
+Runs 104 to 111 are ECO 2 on release 2.0's final database, each an ECO stage
+on run 93's layout, which ``make`` rebuilt byte for byte (runs 110 and 111 on
+run 109's rebuild of it). WNS and hold are the
 sign-off command's, or the stage's own on its extraction where marked e.
 Added, resized and moved cells and rerouted nets are the sign-off command's
 ``[frozen]`` figures. The slew is the worst against the constraints' 0.5 ns,
@@ -363,6 +364,24 @@ is none in each: the incremental global route stored no congestion marker.
      - 13
      - 0.494
      - 0
+   * - 110
+     - 108 with every touched net on met1 to met3, in a scratch folder
+     - sign-off slack and electrical, passed; masks as 108's
+     - 0.454
+     - 0.096
+     - not read
+     - not read
+     - 0.486, at the OAM gate by a query
+     -
+   * - 111
+     - 110 with the rewired nets' met4 wires kept, in a scratch folder
+     - ECO stage; ``via3`` and ``met4`` still changed
+     - 0.278 e
+     - 0.106 e
+     -
+     -
+     - not read
+     -
 
 The records below give the cause and fix of each run that decided something.
 
@@ -401,4 +420,4 @@ The records below give the cause and fix of each run that decided something.
   joins their met4 ring sides, the 54% bar checked on that draw, and the
   clean-checkout rebuild of the release (runs 99 to 103).
 - ``104_eco2.rst``: ECO 2 on release 2.0's layout, from the first edit to
-  its sign-off (runs 104 to 108).
+  its sign-off, and two routes that tried to leave ``via3`` and ``met4`` unchanged (runs 104 to 111).
