@@ -573,7 +573,7 @@ ECO 2 (release 2.1)).
        is held while the touched nets are routed, and the stage fails on any
        cell added, removed or changed.
      - The sign-off command's antenna check, ``base_layers`` and
-       ``cells_added`` (run 108: two bridges, 0 cells).
+       ``cells_added`` (run 108: one bridge, 0 cells).
    * - 45
      - If a tool update moved one repair buffer, the rebuilt 2.0, the ECO and
        the frozen check would agree with each other, yet 2.1's metal masks
@@ -582,4 +582,5 @@ ECO 2 (release 2.1)).
      - ``make eco-base`` stops the ECO unless 2.0's ``final.def`` has run
        93's SHA-256, and ``make eco`` runs it first.
      - ``make eco-base-case``, a copy with one line added, seen to stop; the
-       clean-checkout rebuild of release 2.1.
+       clean-checkout rebuilds of release 2.1, whose 2.0 ``final.def`` equals
+       run 93's (run 109).

@@ -1555,7 +1555,7 @@ power, IR drop and the currents are estimates.
 Figure                                             Target                     Run 108
 ================================================== ========================== ==============================
 Setup slack, ``func``, ss                          0 ns or more at 11.111 ns  +0.448 ns (estimate +0.445 ns)
-Hold slack, ``func`` at ff and ``shift`` at ss     0 ns or more               +0.096 ns, +0.517 ns
+Hold slack, ``func`` at ff and ``shift`` at ss     0 ns or more               +0.096 ns, +0.182 ns
 Slew at the new output into the OAM queue gate     0.5 ns or less             0.494 ns (estimate 0.508 ns)
 Cells added, removed, resized, moved               0                          0, 0, 0, 0
 Nets rerouted                                      at most 20                 13 (12 DEF entries differ)

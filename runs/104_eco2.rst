@@ -149,6 +149,43 @@ abstract equal to release 2.0's (run 93's views) and release 1.1's (run 61's)
 in outline, signal pins, pin order and all 33 straps of each supply.
 ``make em`` on the ECO layout gave release 2.0's figures within 0.01 mA.
 
+Run 109: release 2.1 from a clean checkout
+------------------------------------------
+
+Run 109 is ``make signoff`` and then ``make views RUN=109`` on a fresh clone
+of commit ``47d27fe``, with an empty build folder and an empty ``HOME``, at
+eight threads, on a new machine of the same kind with the tool versions of
+*Tools*. ``make signoff`` took 2 h 6 min, and ``make views`` 2 min.
+
+- Release 2.0's ``final.def`` equals run 93's byte for byte (SHA-256
+  ``763792aa...``), and the sign-off command gave ``SIGNOFF PASS cqm_90mhz:
+  30 passed``, its record check (19 items) finding every figure as on
+  record. Every other part of ``make signoff`` for 2.0 passed.
+- The ECO stage wrote run 108's ``final.def`` byte for byte (``cbf6c9ed...``)
+  with its own last slack at +0.433 ns, and the sign-off command gave
+  ``SIGNOFF PASS cqm_eco2: 31 passed``, the record check (19 items) among
+  them: setup +0.448 ns, hold +0.096 ns, 0 cells added, removed, resized or
+  moved, 13 nets rerouted. Every ECO part passed, with the masks, the
+  electromigration report and the chains (877 x 4 and 876 x 4 flops, 48
+  spare flops, none in a chain) as in run 108. A query on the sign-off
+  command's extraction gave the new output 0.494 ns of slew at the OAM gate.
+- ``make views RUN=109`` passed all eight parts, smallest port margins
+  +0.069 ns by the mean reading and +0.082 ns from the tree's end.
+  ``make views-2.0 RUN=109`` passed too (+0.069 and +0.083 ns), and ``make
+  lef-compare LEF_BASE=build/views_2.0/cqm.lef`` found 2.1's abstract equal
+  to it in outline, the 472 signal pins and their order on each edge, and the
+  33 straps of each supply. Release 1.1's abstract was not on this machine,
+  so the comparison with it was not run again; run 108 made it against run
+  61's views, and runs 93 and 103 found 2.0's abstract equal to 1.1's.
+
+Against the README, every figure and verdict agreed but one. The README gave
+hold in ``shift`` mode at ss as +0.517 ns for releases 2.0 and 2.1, where the
+sign-off command's figure (``hold_slack_shift_ss_100C_1v60_ns``) is
++0.182 ns, on the paths from ``hresetn`` into the register block, the same as
+in ``func`` mode at ss; +0.517 ns is the worst of those paths that ``clk``
+clocks (``br_req_ready`` into the dequeue engine). The README and the plan
+now give +0.182 ns, and a new release commit carries the correction.
+
 Run 110: the touched nets on met1 to met3
 -----------------------------------------
 

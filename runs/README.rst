@@ -300,7 +300,8 @@ Run   Change                                                     Stage reached  
 
 Runs 104 to 111 are ECO 2 on release 2.0's final database, each an ECO stage
 on run 93's layout, which ``make`` rebuilt byte for byte (runs 110 and 111 on
-run 109's rebuild of it). WNS and hold are the
+run 109's rebuild of it). Run 109 is the whole of ``make signoff`` and ``make
+views`` on a fresh clone of commit ``47d27fe``. WNS and hold are the
 sign-off command's, or the stage's own on its extraction where marked e.
 Added, resized and moved cells and rerouted nets are the sign-off command's
 ``[frozen]`` figures. The slew is the worst against the constraints' 0.5 ns,
@@ -364,6 +365,16 @@ is none in each: the incremental global route stored no congestion marker.
      - 13
      - 0.494
      - 0
+   * - 109
+     - ``47d27fe`` from a clean checkout, 2.0 and then the ECO; one README
+       figure found wrong and corrected
+     - sign-off, passed, views
+     - 0.448
+     - 0.096
+     - 0, 0, 0
+     - 13
+     - 0.494
+     - 0
    * - 110
      - 108 with every touched net on met1 to met3, in a scratch folder
      - sign-off slack and electrical, passed; masks as 108's
@@ -420,4 +431,5 @@ The records below give the cause and fix of each run that decided something.
   joins their met4 ring sides, the 54% bar checked on that draw, and the
   clean-checkout rebuild of the release (runs 99 to 103).
 - ``104_eco2.rst``: ECO 2 on release 2.0's layout, from the first edit to
-  its sign-off, and two routes that tried to leave ``via3`` and ``met4`` unchanged (runs 104 to 111).
+  its sign-off, the clean-checkout rebuild of release 2.1, and two routes
+  that tried to leave ``via3`` and ``met4`` unchanged (runs 104 to 111).
