@@ -583,4 +583,4 @@ ECO 2 (release 2.1)).
        93's SHA-256, and ``make eco`` runs it first.
      - ``make eco-base-case``, a copy with one line added, seen to stop; the
        clean-checkout rebuilds of release 2.1, whose 2.0 ``final.def`` equals
-       run 93's (run 109).
+       run 93's (runs 109 and 114).

@@ -38,11 +38,11 @@ Spare cells        Five used, 461 left (see Spare cells)
 Software that reads the revision can tell 2.1 from 2.0. The decision for
 user data, the other counters and the scheduler events do not change.
 
-``via3`` and ``met4`` change because no route tried here leaves them. A route of the new
-nets on met1 to met3 still takes out the met4 wires of the two nets that the
-edit rewires (run 110), and keeping those wires left the new 335 um output no
-straight met3 track, 0.16 ns less setup at the ECO stage and a met4 jumper of
-its own (run 111; *Runs*, runs 104 to 111).
+``via3`` and ``met4`` change because no route tried here leaves them. A route
+of the new nets on met1 to met3 still takes out the met4 wires of the two nets
+that the edit rewires (run 110), and keeping those wires left the new 335 um
+output no straight met3 track, 0.16 ns less setup at the ECO stage and a met4
+jumper of its own (run 111; *Runs*, runs 104 to 114).
 
 Release 2.0
 -----------

@@ -1,4 +1,4 @@
-Runs 104 to 111: ECO 2 on release 2.0's layout
+Runs 104 to 114: ECO 2 on release 2.0's layout
 ==============================================
 
 ECO 2 discards OAM and RM cells with CLP=1 at ``EARLY_CLP1`` and moves the
@@ -175,8 +175,8 @@ eight threads, on a new machine of the same kind with the tool versions of
   lef-compare LEF_BASE=build/views_2.0/cqm.lef`` found 2.1's abstract equal
   to it in outline, the 472 signal pins and their order on each edge, and the
   33 straps of each supply. Release 1.1's abstract was not on this machine,
-  so the comparison with it was not run again; run 108 made it against run
-  61's views, and runs 93 and 103 found 2.0's abstract equal to 1.1's.
+  so the comparison with it was not run here; run 108 made it against run
+  61's views, and run 113 made it again on a rebuild of release 1.1.
 
 Against the README, every figure and verdict agreed but one. The README gave
 hold in ``shift`` mode at ss as +0.517 ns for releases 2.0 and 2.1, where the
@@ -274,6 +274,77 @@ the channel on met3 and below, and that the channel then has no straight
 track with the spacing that keeps the output's slew within 0.5 ns. Release
 2.1 stays run 108's layout. Run 110's layout, at the same eight masks, would
 have bought 8 ps of slew and 6 ps of setup for a new ECO run and rebuild.
+
+Run 112: release 2.1 from a clean checkout, cut off
+---------------------------------------------------
+
+Run 112 was run 109's commands on a fresh clone of the release commit
+``5005085``. Its machine was shut down during the ECO's sign-off command,
+and its build folder went with the machine, so nothing of it is counted.
+Run 114 repeats it.
+
+Run 113: release 1.1 rebuilt for the abstract comparison
+--------------------------------------------------------
+
+Run 113 rebuilt release 1.1 to compare 2.1's abstract with it again. It is
+``make eco`` in a scratch clone of release 1.1's commit ``bea46e3``, at eight
+threads:
+
+- Release 1.0's ``final.def`` (``6e1e1da6...``) and release 1.1's
+  (``9d6b6e68...``) came out byte for byte as the README's table of release
+  builds gives them.
+- The sign-off command's slack check (``--only slack``, configuration
+  ``cqm_eco1``) gave setup +0.580 ns and hold +0.093 ns, as on record.
+- ``make views`` wrote release 1.1's abstract. Its budgets part failed, and
+  only because a ``--only`` run leaves out the clock arrival figures that
+  it reads; the views of release 1.1 themselves are run 61's.
+- ``make lef-compare LEF_BASE=`` that abstract, in run 109's clone, found
+  release 2.1's abstract equal to 1.1's in outline, signal pins, their order
+  on each edge and the supply straps.
+
+Run 114: release 2.1 from a clean checkout of the release commit
+----------------------------------------------------------------
+
+Run 114 is ``make signoff``, then ``make views RUN=114``, ``make views-2.0
+RUN=114`` and ``make lef-compare LEF_BASE=build/views_2.0/cqm.lef``, on a
+fresh clone of the release commit ``5005085``, with an empty build folder and
+an empty ``HOME``, at eight threads, on a new machine of the same kind with
+the tool versions of *Tools*. ``make signoff`` took 50 min (the flow's
+stages under two minutes of it, each sign-off command about 17 min), and the
+views about 40 s each.
+
+- Release 2.0's ``final.def`` equals run 93's byte for byte (``763792aa...``),
+  and the sign-off command gave ``SIGNOFF PASS cqm_90mhz: 30 passed``, its
+  record check (19 items) among them, setup +0.655 ns and hold +0.096 ns.
+  Every other part of ``make signoff`` for 2.0 passed.
+- The ECO stage wrote run 108's ``final.def`` byte for byte (``cbf6c9ed...``),
+  with its own last slack at +0.433 ns, and the sign-off command gave
+  ``SIGNOFF PASS cqm_eco2: 31 passed``, the record check (19 items) among
+  them: setup +0.448 ns, hold +0.096 ns at ff and +0.182 ns in ``shift``
+  mode at ss, 0 cells added, removed, resized or moved, 13 nets rerouted.
+  Every ECO part passed. The mask list and areas, the electromigration
+  figures and the chain list (877 x 4 and 876 x 4 flops, 48 spare flops,
+  none in a chain) are those of run 108, and both final pictures equal the
+  README's layout picture byte for byte. A query on the sign-off command's
+  extraction, in OpenROAD, gave the new output 0.494 ns of slew at the OAM
+  gate (``remap24051/A``), the worst of any input outside the SRAMs.
+- ``make views RUN=114`` passed all eight parts, smallest port margins
+  +0.069 ns by the mean reading and +0.082 ns from the tree's end, and
+  ``make views-2.0 RUN=114`` passed them too (+0.069 and +0.083 ns). ``make
+  lef-compare`` found 2.1's abstract equal to 2.0's in outline, the 472
+  signal pins and their order on each edge, and the 33 straps of each supply.
+
+Every figure and verdict agreed with the README.
+
+The sign-off summary of ``make signoff`` (the build part's line shortened)::
+
+    PASS  signoff-command: SIGNOFF PASS cqm_90mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  final-check: check_final: all checks passed
+    PASS  scan-shift-final: scan_shift: all 8 chains shift correctly, 0.8 s
+    PASS  eco-signoff-command: SIGNOFF PASS cqm_eco2: 31 passed; not applicable: rebuilt, levels, faults
+    PASS  eco-final-check: check_final: all checks passed
+    PASS  eco-scan-shift: scan_shift: all 8 chains shift correctly, 0.6 s
+    PASS  eco-masks: mask_compare: PASS: base layers, 502 library cells and 392055 library instances are the same; ...
 
 Checks of the ECO's own on bad inputs
 -------------------------------------

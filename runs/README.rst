@@ -298,10 +298,12 @@ Run   Change                                                     Stage reached  
       and 102                                                                                       0.655 s    0.096 s
 ===== ========================================================== ======================== ========= ========== ========= ========= ====
 
-Runs 104 to 111 are ECO 2 on release 2.0's final database, each an ECO stage
+Runs 104 to 114 are ECO 2 on release 2.0's final database, each an ECO stage
 on run 93's layout, which ``make`` rebuilt byte for byte (runs 110 and 111 on
-run 109's rebuild of it). Run 109 is the whole of ``make signoff`` and ``make
-views`` on a fresh clone of commit ``47d27fe``. WNS and hold are the
+run 109's rebuild of it). Runs 109 and 114 are the whole of ``make signoff``
+and ``make views`` on a fresh clone, of commit ``47d27fe`` and of the release
+commit ``5005085``; run 112, the first try of 114, was cut off with its
+machine. Run 113 rebuilt release 1.1 for the abstract comparison. WNS and hold are the
 sign-off command's, or the stage's own on its extraction where marked e.
 Added, resized and moved cells and rerouted nets are the sign-off command's
 ``[frozen]`` figures. The slew is the worst against the constraints' 0.5 ns,
@@ -393,6 +395,35 @@ is none in each: the incremental global route stored no congestion marker.
      -
      - not read
      -
+   * - 112
+     - ``5005085`` (release 2.1) from a clean checkout; cut off when its
+       machine was shut down
+     - ECO sign-off, not finished
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 113
+     - ``bea46e3`` (release 1.1) rebuilt in a scratch clone, for ``make
+       lef-compare``
+     - sign-off slack (``cqm_eco1``), passed; abstract equal to 2.1's
+     - 0.580
+     - 0.093
+     - not read
+     - not read
+     - not read
+     -
+   * - 114
+     - ``5005085`` (release 2.1) from a clean checkout, 2.0 and then the ECO
+     - sign-off, passed, views
+     - 0.448
+     - 0.096
+     - 0, 0, 0
+     - 13
+     - 0.494
+     - 0
 
 The records below give the cause and fix of each run that decided something.
 
@@ -431,5 +462,6 @@ The records below give the cause and fix of each run that decided something.
   joins their met4 ring sides, the 54% bar checked on that draw, and the
   clean-checkout rebuild of the release (runs 99 to 103).
 - ``104_eco2.rst``: ECO 2 on release 2.0's layout, from the first edit to
-  its sign-off, the clean-checkout rebuild of release 2.1, and two routes
-  that tried to leave ``via3`` and ``met4`` unchanged (runs 104 to 111).
+  its sign-off, two routes that tried to leave ``via3`` and ``met4``
+  unchanged, the clean-checkout rebuilds of release 2.1, and the rebuild of
+  release 1.1 for the abstract comparison (runs 104 to 114).
