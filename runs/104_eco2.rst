@@ -346,6 +346,20 @@ The sign-off summary of ``make signoff`` (the build part's line shortened)::
     PASS  eco-scan-shift: scan_shift: all 8 chains shift correctly, 0.6 s
     PASS  eco-masks: mask_compare: PASS: base layers, 502 library cells and 392055 library instances are the same; ...
 
+The sign-off command's report on ``cqm_eco2`` (the lines of ten of its 31
+checks, with the seconds since its start)::
+
+    PASS  equiv        6 of 6 items passed, 127 s
+    PASS  antenna      1 of 1 items passed, 154 s
+    PASS  electrical   19 of 19 items passed, 172 s
+    PASS  slack        48 of 48 items passed, 173 s
+    PASS  frozen       6 of 6 items passed, 203 s
+    PASS  rtl          6 of 6 items passed, 353 s
+    PASS  lvs          11 of 11 items passed, 641 s
+    PASS  drc          3 of 3 items passed, 1028 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+
 Checks of the ECO's own on bad inputs
 -------------------------------------
 
