@@ -129,15 +129,18 @@ Both low                         Both of the above.
 ================================ ==============================================================
 
 The hub must deliver or drop every beat of a read requested before ``rst_n``
-falls within 514 ``clk`` cycles after ``rst_n`` rises. The block takes and
-drops beats on ``br_`` during its 512 clearing cycles, so a hub that is not
-reset with the block can finish its reads. The hub must also expect a cell
-whose beats it did not all receive on ``bw_`` to be written again after a
-core reset.
+falls by the 515th rising edge of ``clk`` after ``rst_n`` rises. Up to that
+edge, through its 512 clearing cycles, the block takes and drops beats on
+``br_``, so a hub that is not reset with the block can finish its reads. The
+hub must also expect a cell whose beats it did not all receive on ``bw_`` to
+be written again after a core reset.
 
 Software should flush a circuit that carries traffic only when the circuit is
 taken down, since a flush that removes the queued end-of-frame cell of a frame
-that has begun to leave joins that frame to the next one at the receiver.
+that has begun to leave joins that frame to the next one at the receiver. A
+circuit taken down inside a frame stays inside it after the flush, so the first
+frame of the next connection set up on it is discarded up to its end of frame,
+or all of it but that end-of-frame cell in fall-back mode.
 
 Port timing
 -----------

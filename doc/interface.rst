@@ -10,7 +10,9 @@ All ports are synchronous to ``clk`` except the AHB-Lite ports, ``irq`` and
 ``hresetn``, which are synchronous to ``hclk``. Every output is driven from a
 register. Every bus uses valid and ready: a transfer takes place at a rising
 edge of ``clk`` where both are high. A valid, once raised, is held with its data
-until the transfer.
+until the transfer. A delay of n cycles after an edge ends at the rising edge
+of the same clock that drives the output, n edges later. After ``rst_n``
+rises, the first rising edge of ``clk`` is edge 1.
 
 Cells and beats
 ---------------
@@ -318,10 +320,15 @@ Queueing
 Cell in
 ~~~~~~~
 
-The block takes beats on ``ci_`` and counts them from 0 to 6. When the hub
-holds ``bw_ready`` low and both staging slots are full, ``ci_ready`` is held
-low. While the hub keeps ``bw_ready`` high the block
-takes a cell every seven cycles without a gap.
+The block takes beats on ``ci_`` and counts them from 0 to 6. It stages each
+cell in one of two slots. A cell takes a slot from its beat 0 until its enqueue
+is requested, after its last beat on ``bw_``, or on ``ci_`` for a cell that is
+not written. A cell dropped for a header error takes none. After
+initialization ``ci_ready`` is low only before beat 0 of a cell, while both
+slots are taken, and rises at the edge after the request that frees one. From
+idle with ``bw_ready`` low the block therefore takes exactly 14 beats. While
+the hub keeps ``bw_ready`` high the block takes a cell every seven cycles
+without a gap.
 
 At beat 0 the block checks the beat's parity and ``ci_first``:
 
@@ -416,15 +423,20 @@ The open frame is purgeable while every cell queued since the frame opened is
 a cell of that frame and none of them has been dequeued. A dequeue that takes a
 cell of the open frame, and an OAM or RM cell queued while the circuit is in
 accepting mode, make it not purgeable. A purge removes exactly the cells of the
-open frame, so the queue afterwards ends with the last cell that was queued
-outside a frame or that ended a frame.
+open frame, so the queue afterwards ends where it ended when the open frame
+began.
+
+A fall-back frame whose end-of-frame cell is short of buffer closes without it,
+so the receiver joins the frame's queued cells to the next frame on the
+circuit.
 
 A flush command (see ``CMD``) inside a frame in accepting mode leaves the
 circuit in purged or fall-back mode, as described under context commands.
 
 The thresholds are compared as unsigned numbers. A limit of 0 discards every
-cell of the circuit. ``depth`` never exceeds ``LIMIT`` except by the
-end-of-frame cells that fall-back keeps, one for each frame.
+cell of the circuit except the end-of-frame cell that a frame in fall-back
+keeps. ``depth`` never exceeds ``LIMIT`` except by the end-of-frame cells that
+fall-back keeps, one for each frame.
 
 Counting
 ~~~~~~~~
@@ -456,23 +468,29 @@ Scheduler events
 ~~~~~~~~~~~~~~~~
 
 Every queued cell gives one ``sch_enq_valid`` pulse, in the order the cells are
-queued. A pulse comes at most 12 cycles after the cell's last beat was taken
-on ``bw_``.
+queued. The pulse comes four cycles after the edge that took the cell's last
+beat on ``bw_``, or five when a dequeue enters the context pipeline in the
+cycle in which the cell's enqueue asks to enter (see Where requests meet).
 
 A dequeue command is taken when ``sch_deq_valid`` and ``sch_deq_ready`` are
-high at an edge. ``sch_deq_ready`` is high while the block is initialized, no
-other command is being processed, and the egress buffer has room for a cell.
-The block takes at most one command in seven cycles.
+high at an edge. Each edge drives ``sch_deq_ready`` from the state in the
+cycle before it: high while the block is initialized, fewer than three
+commands are owed, and the egress buffer, with the beat in its ``br_`` input
+register, holds at most one cell's seven beats. A command is owed from the
+edge that took it until the edge that drives its result, when the queue was
+empty, and otherwise until the edge that drives its cell's last beat on
+``co_``. The edge that takes a command and the five edges after it drive
+``sch_deq_ready`` low, so commands are at least seven cycles apart.
 
-Each command gets exactly one ``sch_res_valid`` pulse, 3 to 5 cycles after it
-was taken, in command order. When the circuit's queue held a cell, its head
-cell is taken: ``sch_res_sent`` is 1 and ``sch_res_eof`` is that cell's
-end-of-frame flag. A request for the cell is raised on ``br_req_valid`` at most
-five edges after the edge that took the command, provided ``br_req_ready`` was
-high for the previous request. When the queue was empty, ``sch_res_sent`` is 0
-and nothing is read. ``sch_res_empty`` tells whether the queue is empty after
-the command. A result means that the cell has left the queue, not that it has
-been sent on ``co_``.
+Each command gets exactly one ``sch_res_valid`` pulse, four cycles after the
+edge that took it, in command order. When the circuit's queue held a cell, its
+head cell is taken: ``sch_res_sent`` is 1 and ``sch_res_eof`` is that cell's
+end-of-frame flag. A request for the cell is raised on ``br_req_valid`` at the
+same edge as the result, provided the hub has taken every earlier request by
+that edge; otherwise it follows them in order. When the queue was empty,
+``sch_res_sent`` is 0 and nothing is read. ``sch_res_empty`` tells whether the
+queue is empty after the command. A result means that the cell has left the
+queue, not that it has been sent on ``co_``.
 
 Enqueue events and dequeue results leave the block from one stage of the
 context pipeline, in the order in which their operations entered it, so
@@ -507,9 +525,16 @@ Registers
 
 The registers are reached over AHB-Lite with word accesses (``hsize`` = 2) at
 word-aligned addresses. Every register lives in the core domain, so each access
-crosses into it and the slave holds ``hreadyout`` low for about four ``hclk``
-cycles and eight ``clk`` cycles. A context command takes longer, since it waits
-for its turn in the context pipeline.
+crosses into it while the slave holds ``hreadyout`` low. An access ends at the
+rising edge of ``hclk`` at which ``hreadyout`` is high. While the core is
+ready, a register access ends at most six ``hclk`` cycles and eight ``clk``
+cycles after the edge that took its address phase. A context command waits
+for its turn in the context pipeline and ends at most six ``hclk`` cycles and
+15 ``clk`` cycles after it. Both bounds include the wait of an access right
+behind another until the previous acknowledge has crossed back. After an AHB
+reset, the first access can also wait first until an access that the reset cut
+short has finished in the core, which for a context command is that command's
+whole time.
 
 The slave answers ERROR (two cycles, as AHB-Lite requires) for an access with
 another ``hsize``, and for any access while the core is not ready (in reset or
@@ -654,10 +679,12 @@ grades apart.
      - Inside a frame
    * - ``[29:28]``
      - Discard mode: 0 accepting, 1 early discard, 2 purged, 3 fall-back
+       (meaningful inside a frame)
    * - ``[30]``
-     - The open frame is not purgeable
+     - The open frame is not purgeable (meaningful inside a frame in accepting
+       mode)
    * - ``[31]``
-     - End-of-frame flag of the head cell
+     - End-of-frame flag of the head cell (meaningful while depth is not 0)
 
 .. list-table:: ``CTX_FRAME`` fields
    :header-rows: 1
@@ -665,13 +692,14 @@ grades apart.
    * - Bits
      - Field
    * - ``[10:0]``
-     - Last-frame tail: the last cell queued outside a frame or ending a frame
-       (meaningful while depth exceeds the open-frame count)
+     - Last-frame tail: the queue's tail when the open frame began, or the
+       tail outside a frame (meaningful while depth exceeds the open-frame
+       count)
    * - ``[21:11]``
      - Depth
    * - ``[31:22]``
      - Open-frame count: cells queued since the open frame began, OAM and RM
-       cells among them, less those dequeued since
+       cells among them, less those dequeued since, and 0 outside a frame
 
 Context commands
 ~~~~~~~~~~~~~~~~
@@ -687,7 +715,11 @@ purged mode when the open frame is purgeable, so the rest of the frame is
 discarded, and in fall-back mode when it is not, so the frame's end-of-frame
 cell is still queued and the receiver does not join the frame's sent cells to
 the next frame. A circuit in early-discard, purged or fall-back mode keeps its
-mode. Flush counts no discard and no purged cell.
+mode. Flush counts no discard and no purged cell. Only an end-of-frame cell or
+a core reset brings a circuit outside a frame, so a circuit flushed inside a
+frame, as when it is taken down, discards the first frame of the next
+connection set up on it up to its end of frame, or in fall-back mode all of it
+but that end-of-frame cell, which is queued alone.
 
 A flush also frees the queued end-of-frame cell of a frame that has begun to
 leave once that frame has fully arrived, since the circuit is then outside a
@@ -732,6 +764,10 @@ A counter read while it counts
   the same cycle as a write that clears the counter is kept: the counter then
   reads 1.
 
+An interrupt event against a write that clears its bit
+  A bit of ``IRQ_STATUS`` that an event sets in the cycle of a write that
+  clears it stays set.
+
 A buffer cell freed and taken again
   A cell freed by a discard, purge, flush or after its read can be given to a
   new arriving cell at once. The hub sees the write of the new cell only after
@@ -742,24 +778,27 @@ Resets
 
 A core reset (``rst_n`` low) alone empties every queue, returns every circuit
 to profile 0 and the thresholds to their reset values, and clears the
-occupancies, the counters, ``IRQ_STATUS``, ``IRQ_ENABLE``, ``HEADER_ERRORS`` and the command
-registers, and drops every cell in the staging buffers, including a cell half
-received or half sent. After ``rst_n`` rises, the release is synchronized in
-two ``clk`` cycles, and the block then clears its queue and frame tables in 512
-cycles. Until that is done ``ci_ready`` and ``sch_deq_ready`` stay low,
-``bw_valid``, ``br_req_valid``, ``co_valid``, ``sch_enq_valid`` and
-``sch_res_valid`` stay low, and AHB accesses end with ERROR. In the first cycle
-after initialization ends every port accepts a transfer.
+occupancies, the counters, ``IRQ_STATUS``, ``IRQ_ENABLE``, ``HEADER_ERRORS``
+and the command registers, and drops every cell in the staging buffers,
+including a cell half received or half sent. After ``rst_n`` rises, the
+release is synchronized at edges 1 and 2, and the block then clears its queue
+and frame tables at edges 3 to 514. ``ci_ready`` and ``sch_deq_ready`` are
+first driven high at edge 515, so the first beat and the first command can be
+taken at edge 516. In test mode, with the synchronizer bypassed, the tables
+are cleared at edges 1 to 512 and the two readies are first driven high at
+edge 513. Until then ``bw_valid``, ``br_req_valid``, ``co_valid``,
+``sch_enq_valid`` and ``sch_res_valid`` stay low too, and AHB accesses end
+with ERROR.
 
-``br_rsp_ready`` is low while ``rst_n`` is low and while its release is
-synchronized, and high during the 512 clearing cycles. Beats taken on ``br_``
-during the clearing belong to reads requested before the reset and are
-discarded, so a hub that is not reset with the block can finish the responses
-it had started. The hub must deliver or drop every beat of a read requested
-before ``rst_n`` fell within 514 ``clk`` cycles after ``rst_n`` rises. The AHB slave learns
-of the end of initialization through a synchronizer, so it holds an access
-whose core is not ready for up to three ``hclk`` cycles before answering ERROR.
-An access whose address phase falls within those three ``hclk`` cycles before
+``br_rsp_ready`` is low while ``rst_n`` is low and is driven high at edge 3
+(edge 1 in test mode). Beats taken on ``br_`` up to edge 515 (edge 513 in test
+mode) belong to reads requested before the reset, and are discarded and set no
+``IRQ_STATUS`` bit, so a hub that is not reset with the block can finish the
+responses it had started. The hub must deliver or drop every beat of a read
+requested before ``rst_n`` fell by that edge. The AHB slave learns of the end
+of initialization through a synchronizer, so it holds an access whose core is
+not ready for up to three ``hclk`` cycles before answering ERROR. An access
+whose address phase falls within those three ``hclk`` cycles before
 initialization ends can therefore end with either response, and one that ends
 OKAY is carried out whole. The hub must expect a cell whose beats it did not
 all receive on ``bw_`` to be written again later.
@@ -771,8 +810,12 @@ fell is either carried out whole in the core domain or not at all, and its
 answer is dropped. The slave takes a transfer in the first ``hclk`` cycle after
 ``hresetn`` rises.
 
-A core reset while an AHB access is crossing ends that access with ERROR; a
-write it carried is either carried out whole or not at all.
+A core reset while an AHB access is crossing ends that access with ERROR within
+seven ``hclk`` cycles of the later of the edge that took its address phase and
+the fall of ``rst_n``, and a write that it carried is either carried out whole
+or not at all. An access that the core had already answered when ``rst_n``
+fell can end OKAY instead, within three ``hclk`` cycles of the fall, and a read
+then returns the register's value from before the reset.
 
 In test mode (``test_mode`` high) the reset synchronizer is bypassed, so
 ``rst_n`` acts directly, and the clock gates are open. The clock gates take

@@ -88,8 +88,9 @@ The model checks these properties after every step:
   return. The free list and each queue are walked through the link memory and
   compared with the owner of each cell.
 - Each queue, walked from its head, holds the circuit's cells in arrival
-  order with the right end-of-frame bits, and the last-frame tail ends the
-  last complete frame.
+  order with the right end-of-frame bits, and while the depth exceeds the
+  open-frame count the last-frame tail is the cell just before the open
+  frame's cells.
 - Frames leave intact. A cell that continues a frame follows an open output
   frame, and only the end-of-frame cell may follow a discarded cell. An output
   frame may stay without its end-of-frame cell only when that cell found no

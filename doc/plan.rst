@@ -288,11 +288,13 @@ queued even at the limit, so the depth can reach 1,024. A profile's occupancy
 is 12 bits, because three circuits of one profile at a limit of 1,023 can hold
 all 2,048 cells.
 
-The last-frame tail marks the end of what a purge must keep. A queued cell
-moves the last-frame tail to itself when no frame is open after it, which is
-the case for an OAM or RM cell queued between frames and for every cell that
-ends a frame. The queue after a purge then ends exactly at the last-frame
-tail.
+The last-frame tail marks the end of what a purge must keep. Outside a frame
+it is the tail, and inside a frame it stays where the tail was when the frame
+began. A cell queued with no frame open after it moves the last-frame tail to
+itself, and a frame that closes without queuing its end-of-frame cell moves it
+to the tail, so an OAM or RM cell queued inside that frame is kept by a later
+purge. The queue after a purge then ends where it ended when the open frame
+began.
 
 An open frame is purgeable until a dequeue takes one of its cells or an OAM or
 RM cell is queued inside it. The first of these breaks the purge because the
@@ -313,8 +315,10 @@ discarded cell itself goes back by a push if it had a buffer cell.
 
 When the frame is not purgeable, the enqueue falls back. Nothing is removed,
 the rest of the frame is discarded, and its end-of-frame cell is queued even at
-the limit unless it is short of buffer, so the queue again ends on a frame
-boundary.
+the limit, so the queue again ends on a frame boundary. An end-of-frame cell
+that is short of buffer is discarded instead, and the frame closes with its
+queued cells and no end of frame, so the receiver joins them to the next frame
+on the circuit.
 
 Each operation gives at most one counter event, in W, tagged with the profile
 that the decision used. The register block adds it to that profile's occupancy
@@ -570,14 +574,15 @@ a typical-corner Liberty view only.
      - 10.4 ns inside
      - 20 - 9.0 - 0.6
    * - Dequeue command to buffer read request
-     - 4 edges, 5 allowed
+     - 4 cycles, none to spare
      - Edge 0 takes the command, edges 1 to 3 end I, R and D, and edge 4
-       registers ``br_req_valid``.
+       drives ``br_req_valid``, which the hub can take at edge 5. The
+       specification's 5 cycles count to that edge, as the locked bench does.
    * - Enqueue event after the last ``bw_`` beat
-     - 6 edges, 12 allowed
-     - The request register, one cycle behind a dequeue, then I, R and D,
-       and the event leaves from L with the dequeue results. The workload
-       run measures 5.
+     - 4 cycles, 5 behind a dequeue
+     - The edge that takes the last beat loads the request register. I ends
+       at the next edge, or one later behind a dequeue, then R and D, and the
+       event leaves from L with the dequeue results.
    * - Throughput
      - 11.71 Mcells/s each way
      - 82 MHz / 7
@@ -760,8 +765,8 @@ Hold slack, ``func``, ff                           0 ns or more               +0
 Setup and hold slack, ``shift``, ss                0 ns or more at 50 ns      +3.425 ns, +0.346 ns
 Enqueue throughput, workload                       11.7 Mcells/s or more      11.71 Mcells/s
 Dequeue throughput, workload                       11.7 Mcells/s or more      11.71 Mcells/s
-Dequeue command to buffer read request             5 cycles or fewer          5 cycles
-Enqueue event after the last ``bw_`` beat          12 cycles or fewer         5 cycles
+Dequeue command to buffer read request             4 cycles or fewer          4 cycles
+Enqueue event after the last ``bw_`` beat          5 cycles or fewer          4 cycles
 Standard cells, synthesized                        about 34,000               26,350 at 24 profiles
 Core outline and utilization                       3:2, 46% at start          1.50, 46.00%; 50.5% final
 Die                                                3:2, at most 4,982,000 um2 2,733.32 x 1,822.40 um,
@@ -773,6 +778,12 @@ Delay of the 100 worst paths after global routing  within 5% of extracted     at
 Overflow after global routing                      none                       1 track on 1 gcell edge
 DRC and LVS                                        clean                      clean, SRAMs as black boxes
 ================================================== ========================== ==============================
+
+Cycle counts end at the edge that drives the output, as in *Cell queue
+manager interface*. The specification's 5 cycles from dequeue command to read
+request count to the edge at which the hub can take the request, one later, so
+they are 4 in this count. The bench counts to that later edge and read 5 for
+both cycle figures.
 
 The IR drop rose from 0.057% (run 38) with the sparser met4 straps, and the
 hold slack at ff fell from +0.073 ns, both within their limits.
@@ -1341,7 +1352,7 @@ Setup slack at ss, SRAM reads at the estimate      0 ns or more               +0
 Hold slack, ``func``, ff                           0 ns or more               +0.096 ns
 Setup and hold slack, ``shift``                    0 ns or more at 50 ns      +3.543 ns, +0.096 ns
 Enqueue and dequeue throughput, workload           12.8 Mcells/s or more      12.86 Mcells/s each way
-Dequeue command to buffer read request             5 cycles or fewer          5 cycles
+Dequeue command to buffer read request             4 cycles or fewer          4 cycles
 Port budgets in the models, both readings          0 ns or more               +0.069 ns, +0.083 ns
 Standard cells, synthesized                        at most 68,000             26,135
 Outline                                            release 1.1's              the same, 46.09% at the
@@ -1362,7 +1373,9 @@ Every target of this section is met. Runs 80 to 92 closed the overflow and
 the wire estimates (``runs/80_closing.rst``), and runs 99 to 102 the supply
 grid currents with the SRAMs drawn at their ring exits
 (``runs/99_ring_exits.rst``). The supply grid figures come from ``make em`` on
-run 93's layout (run 102), the others from run 93.
+run 93's layout (run 102), the others from run 93. The read request figure is
+counted as in Measured results above, and the bench read 5 to the edge that
+samples it.
 
 ECO 2 (release 2.1)
 -------------------
