@@ -73,7 +73,7 @@ endef
 
 progress = @echo "[$$(date +%T)] $1"
 
-.PHONY: all platform synth floorplan place equiv early check bench counters model ci clean FORCE
+.PHONY: all platform synth floorplan place equiv early check bench counters register-resets faults model ci clean FORCE
 FORCE:
 
 all: place
@@ -186,6 +186,25 @@ counters:
 		2>&1 | tee $(COUNTER_BENCH)/run.log
 	@tail -n 5 $(COUNTER_BENCH)/run.log | grep -q '^BENCH PASS' || { echo "counters: no BENCH PASS in $(COUNTER_BENCH)/run.log"; exit 1; }
 
+# Register reset values at the ports, in four states: every register brought
+# away from its reset value through the ports, then an AHB reset alone and a
+# core reset alone
+REGISTER_BENCH := $(BUILD)/register_bench
+REGISTER_TB := tests/registers/cqm_register_reset_tb.sv
+
+register-resets:
+	$(call progress,register reset values)
+	@mkdir -p $(REGISTER_BENCH)
+	$(SIM) --top cqm_register_reset_tb -D FUNCTIONAL -D UNIT_DELAY= $(CELL_MODELS) $(wildcard tb/macros/*.sv) $(RTL) $(REGISTER_TB) \
+		2>&1 | tee $(REGISTER_BENCH)/run.log
+	@tail -n 5 $(REGISTER_BENCH)/run.log | grep -q '^BENCH PASS' || { echo "register-resets: no BENCH PASS in $(REGISTER_BENCH)/run.log"; exit 1; }
+
+# The faults that the sign-off configuration plants, each in a copy of the
+# project, where the test that it names must fail
+faults:
+	$(call progress,sign-off: faults)
+	$(SIGNOFF) --only faults --out $(FLOW)/faults
+
 # Protocol models, outside CI
 model:
 	$(MAKE) -C model
@@ -195,6 +214,8 @@ ci:
 	$(call progress,ci: start)
 	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory counters
+	$(MAKE) --no-print-directory register-resets
+	$(MAKE) --no-print-directory faults
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory floorplan
 	$(MAKE) --no-print-directory place
@@ -203,6 +224,7 @@ ci:
 	$(MAKE) --no-print-directory check
 	$(MAKE) --no-print-directory eco-bench ECO_BENCH_CHECKS=$(ECO_CI_CHECKS)
 	$(MAKE) --no-print-directory eco-counters
+	$(MAKE) --no-print-directory eco-register-resets
 	$(call progress,ci: pass)
 
 clean:

@@ -4,7 +4,7 @@
 # of this Makefile still rebuilds its database. ECO 2 changes a patched copy of
 # the design and edits that database by script, with metal and vias alone.
 
-.PHONY: eco-src eco-bench eco-counters eco-synth eco-base eco-estimate eco eco-image
+.PHONY: eco-src eco-bench eco-counters eco-register-resets eco-synth eco-base eco-estimate eco eco-image
 
 ECO := $(BUILD)/eco
 ECO_NAME := $(TOP)_eco2
@@ -32,6 +32,10 @@ ECO_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(EC
 # The discard counter bench on the patched copy
 eco-counters: $(ECO_SRC)/design.json
 	$(MAKE) --no-print-directory counters RTL="$(ECO_RTL)" COUNTER_TB=$(ECO_SRC)/tb/cqm_counter_tb.sv COUNTER_BENCH=$(ECO)/counter_bench
+
+# The register reset bench on the patched copy
+eco-register-resets: $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory register-resets RTL="$(ECO_RTL)" REGISTER_BENCH=$(ECO)/register_bench
 
 # Checks of the sign-off command on the patched copy; CI runs the first three
 ECO_CI_CHECKS := lock,design,bench

@@ -7,6 +7,13 @@ synth = "build/eco/synth/synth.v"
 def = "build/eco/results/final.def"
 gds = "build/eco/results/final.gds"
 
+# Register reset values at the ports: every register brought away from its
+# reset value, then an AHB reset alone and a core reset alone
+[[extra_bench]]
+top = "cqm_register_reset_tb"
+files = ["tests/registers/cqm_register_reset_tb.sv"]
+plusargs = ["+test=register_resets"]
+
 # Metal-only change on the final layout of release 2.0
 [frozen]
 start = "build/flow/results/final.def"
