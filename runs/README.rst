@@ -425,6 +425,17 @@ is none in each: the incremental global route stored no congestion marker.
      - 0.494
      - 0
 
+   * - 115
+     - ``67d5c24`` from a clean checkout, 2.0 and then the ECO, with the
+       register reset bench and the fault check in the configurations
+     - sign-off, passed
+     - 0.448
+     - 0.096
+     - 0, 0, 0
+     - 13
+     - pass, run 108's layout
+     - 0
+
 The records below give the cause and fix of each run that decided something.
 
 - ``01_profile_count.rst``: size at the first full synthesis, and the
@@ -465,3 +476,6 @@ The records below give the cause and fix of each run that decided something.
   its sign-off, two routes that tried to leave ``via3`` and ``met4``
   unchanged, the clean-checkout rebuilds of release 2.1, and the rebuild of
   release 1.1 for the abstract comparison (runs 104 to 114).
+- ``115_register_resets.rst``: both releases signed off again once the
+  register reset bench and the fault check joined the configurations
+  (run 115).
